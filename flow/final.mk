@@ -49,12 +49,21 @@ gds: $(FLOW_FINAL)/$(FLOW_TOP).gds
 
 # HAND-OFF VIEWS
 FLOW_VIEWS := $(FLOW_BUILD)/views
-FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.lib _FF.lib _SS.spef _FF.spef .func.sdc .shift.sdc)
+FLOW_VIEW_CORNERS := SS FF
+FLOW_VIEW_MODELS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_min.lib)
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.spef _FF.spef .func.sdc .shift.sdc) $(FLOW_VIEW_MODELS)
+# Guard band of the timing models against reading their tables between points (ps)
+FLOW_VIEW_GUARD_PS := 2
 FLOW_VIEW_INPUTS := $(FLOW_HOME)/views.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb
 
-# Each timing model comes from a session that holds its corner alone
-$(FLOW_VIEWS)/$(FLOW_TOP)_%.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_VIEW_INPUTS) $(FLOW_SDC)
+# Each corner's models come from a session that holds its corner alone: the session measures the port arcs in flat
+# timing, and views_model.py writes the max and min models from them
+$(FLOW_VIEWS)/$(FLOW_TOP)_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%_min.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: \
+    $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SDC)
 	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$*)
+	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.arcs \
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --corner $* --out $(FLOW_VIEWS) \
+	  --guard $(FLOW_VIEW_GUARD_PS)
 
 $(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) constraints/malaita_eq.%.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
 	$(call final_session,mode_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_MODE_SDC=constraints/malaita_eq.$*.sdc)
@@ -65,13 +74,26 @@ $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_T
 views: $(FLOW_VIEW_FILES)
 	@ls -l $(FLOW_VIEW_FILES)
 
-# The views as an integrator reads them: ports agree across LEF, Liberty and both netlists, no build path in any,
-# and the LEF and both models link at a trivial top level with an arc on every pin
-view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl
+# VIEW CHECKS
+# The views as an integrator reads them: ports agree across LEF, Liberty and both netlists, no build path in any, the
+# LEF and every model link at a trivial top level with an arc on every pin, and each corner's models are no more
+# optimistic than flat timing of the routed block on its own extraction at any port
+FLOW_VIEW_CHECK := $(FLOW_VIEWS)/check
+
+$(FLOW_VIEW_CHECK)/flat_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb \
+    $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).func.sdc
+	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_CORNER=$*)
+
+view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt)
 	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP)
 	env VIEWS_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }
 	@grep '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log
+	@status=0; for corner in $(FLOW_VIEW_CORNERS); do \
+	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_CORNER=$$corner $(FLOW_OPENROAD) scripts/compare_views_timing.tcl \
+	    > $(FLOW_VIEWS)/logs/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(OPTIMISTIC|compare_views_timing)|Error' $(FLOW_VIEWS)/logs/compare_$$corner.log | head -20; \
+	done; exit $$status
 
 # CLOCK REPORT
 # CLOCK_REPORT_DB may name any database after the clock tree, such as $(FLOW_BUILD)/cts/$(FLOW_TOP).odb. Only the

@@ -25,9 +25,10 @@ if {$view in {func shift}} {
   exit
 }
 
-# TIMING MODEL
-# write_timing_model counts the clock port's driving cell into every arc, which makes hold at the top look better
-# than it is. The model therefore reads a copy of the SDC without set_driving_cell.
+# TIMING MODELS
+# write_timing_model gives one clock-to-output delay for both checks and drops the OCV derates, so its arcs were up to
+# 70 ps optimistic (runs/views_check.rst). Its model gives only the pins and the clock tree path here. The arcs are
+# measured in flat timing below, and views_model.py writes a max and a min model from them.
 if {$view ni {SS FF}} {
   error "FLOW_VIEW must be abstract, func, shift, SS or FF, not $view"
 }
@@ -35,35 +36,84 @@ read_corner_libraries $view
 read_db $final_db
 check_liberty_cells
 
+# The budgets and driving cells are left out: arcs count from the clock port and the ports' own slew
 file mkdir $views_dir/work
 set model_sdc $views_dir/work/$top.func_$view.sdc
 set source [open $::env(FLOW_SDC)]
-set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\s}]
+set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_(driving_cell|input_delay|output_delay)\s}]
 close $source
 set copy [open $model_sdc w]
 puts $copy [join $kept "\n"]
 close $copy
 
 puts "parasitics [load_timing $view $model_sdc $views_dir/${top}_$view.spef]"
-write_timing_model -scene $view -library_name ${top}_$view -cell_name $top $views_dir/${top}_$view.lib
+write_timing_model -scene $view -library_name ${top}_$view -cell_name $top $views_dir/work/${top}_$view.outline.lib
 
-# SUPPLY PINS
-# The model gives VDD and VSS as plain input pins. They become pg_pins on the corner's voltage map, so that a top
-# level reads them as supplies.
-set channel [open $views_dir/${top}_$view.lib]
-set model [read $channel]
-close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> voltage]} {
-  error "views: the $view model has no nom_voltage"
+# PORT ARCS
+# Every port is timed from and to the clock port with zero delay, zero uncertainty and scan_en free, so that shift
+# paths count too. The clock port's slew moves the tree; the data ports' slew and the outputs' load move the arcs.
+set clock_slews {5 20 40 80}
+set data_slews {5 10 20 40 80 160 320}
+set loads {2.88 5.76 11.52 23.04 46.08 92.16 184.32}
+set clock [get_clocks clk]
+set period [get_property $clock period]
+set clock_names [lmap pin [get_property $clock sources] {get_full_name $pin}]
+set clock_ports [get_ports $clock_names]
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_names} {
+    lappend inputs $port
+  }
 }
-set replaced [regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $model "\\1  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n" model]
-foreach {pin type} {VDD primary_power VSS primary_ground} {
-  incr replaced [regsub "pin\\(\"$pin\"\\) \\{\[^\}\]*\\}" $model \
-    "pg_pin(\"$pin\") {\n      voltage_name : $pin;\n      pg_type : $type;\n    }" model]
+set outputs [all_outputs]
+unset_case_analysis [get_ports scan_en]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk $outputs
+
+# An unconstrained port reads as a slack of about 1e30 and gives no arc
+proc port_value {port property} {
+  set value [get_property $port $property]
+  if {![string is double -strict $value]} {
+    error "views: $property of [get_full_name $port] reads $value"
+  }
+  return [expr {abs($value) > 1e6 ? "none" : $value}]
 }
-if {$replaced != 3} {
-  error "views: the $view model's supply pins were not found as written by write_timing_model"
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set arcs [open $views_dir/work/${top}_$view.arcs w]
+puts $arcs "# Port arcs of $top at $view in flat timing, ps and fF, written by flow/views.tcl"
+puts $arcs "area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]"
+puts $arcs "clock $clock_names"
+puts $arcs "clock_slews $clock_slews"
+puts $arcs "data_slews $data_slews"
+puts $arcs "loads $loads"
+foreach clock_slew $clock_slews clock_index [lsearch -all $clock_slews *] {
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew $data_slews load $loads index [lsearch -all $loads *] {
+    set_input_transition $data_slew $inputs
+    set_load $load $outputs
+    foreach port $inputs {
+      foreach edge {rise fall} {
+        set setup [port_value $port slack_max_$edge]
+        set hold [port_value $port slack_min_$edge]
+        puts $arcs [join [list input [get_full_name $port] $edge $clock_index $index \
+          [expr {$setup eq "none" ? "none" : $period - $setup}] [expr {$hold eq "none" ? "none" : -$hold}]]]
+      }
+    }
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        set late [port_value $port slack_max_$edge]
+        set early [port_value $port slack_min_$edge]
+        puts $arcs [join [list output [get_full_name $port] $edge $clock_index $index \
+          [expr {$late eq "none" ? "none" : $period - $late}] [expr {$early eq "none" ? "none" : $early}] \
+          [get_property $port slew_max_$edge] [get_property $port slew_min_$edge]]]
+      }
+    }
+  }
 }
-set channel [open $views_dir/${top}_$view.lib w]
-puts -nonewline $channel $model
-close $channel
+close $arcs
+puts "views: port arcs of [llength $inputs] inputs and [llength $outputs] outputs at $view measured"

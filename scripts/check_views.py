@@ -136,14 +136,20 @@ def main():
             fail(f"the netlist with supplies has no port {name}")
     compare("netlist", netlist, "netlist with supplies", {k: v for k, v in power_ports.items() if k not in SUPPLIES})
 
+    # Each corner has a model for max analysis and one for min analysis
     for corner in arguments.corners:
-        text = read(f"{prefix}_{corner}.lib")
-        signals, supplies = liberty_ports(text, arguments.top)
-        print(f"Liberty {corner}: {len(signals)} signal pins, supplies {supplies}")
-        compare("LEF", lef_signals, f"{corner} Liberty", signals)
-        for name, kind in supplies.items():
-            if kind != "pg_pin":
-                fail(f"{corner} Liberty gives supply {name} as a {kind}, not a pg_pin")
+        for bound in ("max", "min"):
+            model = f"{corner}_{bound}"
+            text = read(f"{prefix}_{model}.lib")
+            signals, supplies = liberty_ports(text, arguments.top)
+            print(f"Liberty {model}: {len(signals)} signal pins, supplies {supplies}")
+            compare("LEF", lef_signals, f"{model} Liberty", signals)
+            for name in SUPPLIES:
+                if name not in supplies:
+                    fail(f"{model} Liberty has no supply {name}")
+            for name, kind in supplies.items():
+                if kind != "pg_pin":
+                    fail(f"{model} Liberty gives supply {name} as a {kind}, not a pg_pin")
 
     # BUILD PATHS
     for name in sorted(os.listdir(arguments.views)):

@@ -37,9 +37,11 @@ puts $top_file "endmodule"
 close $top_file
 
 # MODELS AT EACH CORNER
+# Each corner has a model for max analysis and one for min analysis
 define_corners SS FF
 foreach corner {SS FF} {
-  read_liberty -corner $corner $views_dir/${top}_$corner.lib
+  read_liberty -corner $corner -max $views_dir/${top}_${corner}_max.lib
+  read_liberty -corner $corner -min $views_dir/${top}_${corner}_min.lib
 }
 read_verilog $work_dir/top.v
 link_design view_top
@@ -48,13 +50,12 @@ if {[get_property $cell ref_name] ne $top} {
   error "check_views_top: the block did not link to its timing model"
 }
 # ARCS
-# Every pin but the clock needs an arc to the clock in the models, except scan_en, which the func mode holds at 0,
-# and dout_llr[0], which is constant
+# Every pin but the clock needs an arc to the clock in the models, except dout_llr[0], which is constant
 set clock [get_pins u_block/clk]
 set missing {}
 foreach pin [get_pins u_block/*] {
   set name [get_name $pin]
-  if {$pin eq $clock || $name in {scan_en dout_llr[0]}} continue
+  if {$pin eq $clock || $name eq {dout_llr[0]}} continue
   if {![llength [get_timing_edges -from $clock -to $pin]]} {
     lappend missing $name
   }
