@@ -89,6 +89,7 @@ view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tc
 	env VIEWS_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }
 	@grep '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log
+	@grep -h '^FIGURE' $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEWS)/logs/flat_%.log)
 	@status=0; for corner in $(FLOW_VIEW_CORNERS); do \
 	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_CORNER=$$corner $(FLOW_OPENROAD) scripts/compare_views_timing.tcl \
 	    > $(FLOW_VIEWS)/logs/compare_$$corner.log 2>&1 || status=1; \

@@ -83,6 +83,73 @@ proc port_slacks {port direction} {
   return $slacks
 }
 
+# CLOCK INSERTION
+# The clock's rising edge from the clock pin at zero slew, at every register and SRAM clock pin and at the registers
+# that capture an input port or launch an output port, for the integration notes
+set interfaces {
+  despreader_in {din_valid din_tag[*] din_i[*] din_q[*]}
+  despreader_ready {din_ready}
+  decoder_out {dout_valid dout_llr[*]}
+  decoder_ready {dout_ready}
+  reset {rst_n}
+  scan_in {scan_in[*]}
+  scan_out {scan_out[*]}
+}
+
+proc clock_pin_of {pin} {
+  set clock_pins [get_pins -quiet -filter "is_clock == 1" -of_objects [get_cells -of_objects $pin]]
+  if {[llength $clock_pins] != 1} {
+    error "compare_views_timing: [get_full_name $pin] belongs to a cell with [llength $clock_pins] clock pins"
+  }
+  return $clock_pins
+}
+
+proc insertion_figures {name pins corner} {
+  set late [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set early [lmap pin $pins {get_property $pin arrival_min_rise}]
+  foreach value [concat $late $early] {
+    if {![string is double -strict $value] || $value > 1e6} {
+      error "compare_views_timing: a $name clock pin has no clock arrival at $corner"
+    }
+  }
+  set corner [string tolower $corner]
+  puts "FIGURE ${name}_registers [llength $pins]"
+  puts [format "FIGURE %s_early_min_%s_ps %.1f" $name $corner [tcl::mathfunc::min {*}$early]]
+  puts [format "FIGURE %s_late_mean_%s_ps %.1f" $name $corner [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+  puts [format "FIGURE %s_late_max_%s_ps %.1f" $name $corner [tcl::mathfunc::max {*}$late]]
+}
+
+proc report_insertion {corner} {
+  set pins [all_registers -clock_pins]
+  foreach macro $::env(FLOW_MACROS) {
+    set cells [get_cells -quiet -filter "ref_name == $macro" *]
+    if {[llength $cells]} {
+      lappend pins {*}[get_pins -filter "is_clock == 1" -of_objects $cells]
+    }
+  }
+  insertion_figures insertion [lsort -unique $pins] $corner
+  foreach {interface patterns} $::interfaces {
+    set sinks {}
+    foreach port [get_ports $patterns] {
+      if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -group_path_count 1000 -endpoint_path_count 1]
+        set side endpoint
+      } else {
+        set paths [find_timing_paths -to $port -group_path_count 1000 -endpoint_path_count 1000]
+        set side startpoint
+      }
+      foreach path $paths {
+        set pin [clock_pin_of [get_property $path $side]]
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $sinks]} {
+      error "compare_views_timing: no register behind the $interface ports"
+    }
+    insertion_figures port_$interface [dict values $sinks] $corner
+  }
+}
+
 # FLAT TIMING
 # The routed block on its own extraction with the view's constraints and derates, less the driving cells
 if {$side eq "flat"} {
@@ -103,6 +170,8 @@ if {$side eq "flat"} {
     error "compare_views_timing: no clock arrival at $reference ($late, $early)"
   }
   set_port_budgets $late $early
+  set_condition {*}[lrange $conditions 1 3]
+  report_insertion $corner
   set channel [open $flat_file w]
   puts $channel "reference $late $early"
   foreach {condition clock_slew data_slew load} $conditions {
@@ -163,6 +232,7 @@ set_port_budgets $late $early
 # COMPARISON
 # A model slack above flat timing fails
 set optimistic {}
+set differences {}
 foreach {condition clock_slew data_slew load} $conditions {
   set_condition $clock_slew $data_slew $load
   puts "condition $condition: clock slew $clock_slew ps, data slew $data_slew ps, load $load fF"
@@ -184,6 +254,7 @@ foreach {condition clock_slew data_slew load} $conditions {
         continue
       }
       set difference [expr {$model_slack - $flat_slack}]
+    dict lappend differences $kind $difference
       if {$difference > $tolerance} {
         lappend optimistic [format "%s %s %s: model %.1f ps against flat %.1f ps" $condition $port $kind $model_slack $flat_slack]
       }
@@ -198,4 +269,9 @@ foreach item $optimistic {
 if {[llength $optimistic]} {
   error "compare_views_timing: the $corner model is more optimistic than flat timing on [llength $optimistic] checks"
 }
-puts "compare_views_timing: the $corner model is no more than $tolerance ps more optimistic than flat timing on any port"
+foreach kind {setup hold} {
+  set values [dict get $differences $kind]
+  puts [format "compare_views_timing: %s %s slack of the model minus flat timing %+.1f to %+.1f ps over %d checks" $corner $kind \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+puts "compare_views_timing: the $corner model is nowhere more optimistic than flat timing"
