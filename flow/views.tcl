@@ -9,6 +9,29 @@ file mkdir $views_dir
 if {$view eq "abstract"} {
   read_db $final_db
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+
+  # The obstructions end at the last shape, 3.8 um below the top edge, which would leave a channel over the block
+  # open to the top's router. Every obstruction is widened to the whole outline.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set channel [open $views_dir/$top.lef]
+  set abstract [read $channel]
+  close $channel
+  if {![regexp -indices {\n  OBS\n(.*?)\n  END\n} $abstract -> body]} {
+    error "views: the abstract has no obstructions"
+  }
+  set obstructions [string range $abstract {*}$body]
+  set layers [regexp -all -inline {LAYER \S+ ;} $obstructions]
+  if {![llength $layers]} {
+    error "views: the abstract's obstructions name no layer"
+  }
+  set widened [join [lmap layer $layers {string cat "    $layer\n     $outline"}] "\n"]
+  set abstract [string replace $abstract {*}$body $widened]
+  set channel [open $views_dir/$top.lef w]
+  puts -nonewline $channel $abstract
+  close $channel
   write_verilog -remove_cells [physical_only_masters] $views_dir/$top.v
   write_verilog -include_pwr_gnd $views_dir/$top.pg.v
   exit

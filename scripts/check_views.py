@@ -4,6 +4,7 @@ import re
 import sys
 
 SUPPLIES = {"VDD": "power", "VSS": "ground"}
+ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 BUILD_PATHS = re.compile(r"(/var/cache/|/work/|/tmp/|/root/|/home/|/opt/)")
 
 failures = []
@@ -44,6 +45,26 @@ def lef_ports(text, top):
         else:
             signals[name] = direction
     return signals, supplies
+
+
+# The obstructions must cover the whole outline on every routing layer, so that no top route enters the block
+def lef_obstructions(text, top):
+    macro = re.search(rf"^MACRO {re.escape(top)}\s*$(.*?)^END {re.escape(top)}\s*$", text, re.S | re.M)
+    size = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", macro.group(1), re.M) if macro else None
+    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro.group(1), re.S | re.M) if macro else None
+    if not size or not obstructions:
+        fail("LEF macro has no SIZE or no OBS")
+        return
+    width, height = float(size.group(1)), float(size.group(2))
+    covered = set()
+    for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT [^;]+;)*)", obstructions.group(1)):
+        for rect in re.findall(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)", rects):
+            x0, y0, x1, y1 = map(float, rect)
+            if x0 <= 0 and y0 <= 0 and x1 >= width and y1 >= height:
+                covered.add(layer)
+    for layer in ROUTING_LAYERS:
+        if layer not in covered:
+            fail(f"LEF obstruction on {layer} does not cover the outline {width} x {height}")
 
 
 # LIBERTY
@@ -123,6 +144,7 @@ def main():
     netlist = netlist_ports(netlist_text, arguments.top)
     print(f"LEF: {len(lef_signals)} signal pins, supplies {sorted(lef_supplies)}")
     compare("LEF", lef_signals, "netlist", netlist)
+    lef_obstructions(lef_text, arguments.top)
 
     # SUPPLIES
     for name, use in SUPPLIES.items():
