@@ -2,55 +2,114 @@ Malaita-EQ integration notes
 ============================
 
 Malaita-EQ is delivered as a hardened block for flat placement in the baseband
-of the handset chip. This note lists what the chip integrator receives and what
-the block expects of its surroundings.
+of the handset chip. It runs on one clock, ``clk``, at 900 MHz, takes despread
+samples on its west edge and gives LLRs on its east edge. These notes give what
+the top level must connect, meet and allow for. Unless a table says otherwise,
+figures come from the release database, the layout of commit ``cd0f29e``
+(``runs/signoff_third.rst``), and its views as built by ``make views`` and read
+by ``make view-check``.
 
 Views
 -----
 
-``make final gds views`` rebuilds every view from the repository, and ``make
-view-check`` reads them as an integrator will: the LEF, both timing models and
-both netlists must give the same ports with the same directions, no view may
-name a path of the build machine, and the LEF and both models must link at a
-trivial top level with an arc to the clock on every pin but ``scan_en`` and the
-constant ``dout_llr[0]``.
+``make final gds views`` builds every view from the repository, and ``make
+view-check`` reads them as an integrator will (``runs/views_check.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - View
+     - File (under ``build/flow``)
+     - Target
+     - Notes
+   * - Layout
+     - ``final/malaita_eq.gds``
+     - ``make gds``
+     - standard cells, fill and decap from the kit's GDS; the SRAMs are empty cells
+   * - Abstract
+     - ``views/malaita_eq.lef``
+     - ``make views``
+     - 182.304 x 140.234 um, signal pins on M4 and M5, supply pins on M9
+   * - Netlist
+     - ``views/malaita_eq.v``
+     - ``make views``
+     - scan stitched, without tap, fill and decap cells, for simulation
+   * - Netlist with supplies
+     - ``views/malaita_eq.pg.v``
+     - ``make views``
+     - every cell with its VDD and VSS, taps, fill and decap included, for LVS
+   * - Timing models
+     - ``views/malaita_eq_SS_max.lib``, ``_SS_min.lib``, ``_FF_max.lib``, ``_FF_min.lib``
+     - ``make views``
+     - a pair at each corner, max for setup and min for hold (see below)
+   * - Parasitics
+     - ``views/malaita_eq_SS.spef``, ``views/malaita_eq_FF.spef``
+     - ``make views``
+     - one set of extraction rules, so both hold the same values
+   * - Constraints
+     - ``views/malaita_eq.func.sdc``, ``views/malaita_eq.shift.sdc``
+     - ``make views``
+     - the block's own constraints, budgets counted from one register's clock pin
+
+The view check requires the same ports, directions and widths in the LEF, all
+four models and both netlists, no path of the build machine in any view, an
+arc to the clock on every pin of every model except the constant
+``dout_llr[0]``, and models that are nowhere more optimistic than flat timing
+of the routed block.
+
+Timing models
+-------------
+
+Each corner has two models. The max model holds the late arcs and the min
+model the early arcs, and a top level must read both:
+
+.. code-block:: tcl
+
+   define_corners SS FF
+   read_liberty -corner SS -max malaita_eq_SS_max.lib
+   read_liberty -corner SS -min malaita_eq_SS_min.lib
+   read_liberty -corner FF -max malaita_eq_FF_max.lib
+   read_liberty -corner FF -min malaita_eq_FF_min.lib
+
+Every arc counts from the ``clk`` pin and includes the block's clock tree and
+its 5% OCV derate, so the top times the block with a propagated clock and needs
+no derate of its own on the model cell. With an ideal clock OpenSTA takes the
+models' clock tree path off every check, as flat timing with ideal clocks
+would. Constraint tables are indexed by the clock pin's slew (5 to 80 ps) and
+the data pin's slew (5 to 320 ps), delay tables by the clock pin's slew and the
+load (2.9 to 184 fF). Every arc carries a guard band of 2 ps towards
+pessimism, to cover reading a table between its points.
+
+We measure the arcs in flat timing of the routed block at every table point,
+because the models of ``write_timing_model`` were 12 to 70 ps optimistic at
+the ports (one clock-to-output delay for both checks, and no OCV). The view
+check times the models at a trivial top level and the routed block on its own
+SPEF, with the same port budgets, at three sets of slews and loads:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File (under ``build/flow``)
-     - Notes
-   * - Layout
-     - ``final/malaita_eq.gds``
-     - the three SRAM macros are empty cells, to be replaced by their layouts
-   * - Abstract
-     - ``views/malaita_eq.lef``
-     - 182.304 x 140.234 um, signal pins on M4 and M5, supply pins on M9
-   * - Netlist
-     - ``views/malaita_eq.v``
-     - scan stitched, without tap, fill and decap cells, for simulation
-   * - Netlist with supplies
-     - ``views/malaita_eq.pg.v``
-     - every cell with its VDD and VSS connections, decap, tap and fill included, for LVS
-   * - Timing models
-     - ``views/malaita_eq_SS.lib``, ``views/malaita_eq_FF.lib``
-     - each written with its corner alone, from constraints without a driving cell; VDD and VSS are pg_pins on
-       the corner's voltage map (0.63 V at SS, 0.77 V at FF)
-   * - Parasitics
-     - ``views/malaita_eq_SS.spef``, ``views/malaita_eq_FF.spef``
-     - the platform has one set of extraction rules, so both hold the same values
-   * - Constraints
-     - ``views/malaita_eq.func.sdc``, ``views/malaita_eq.shift.sdc``
-     - port budgets resolved against the block's mean clock arrival
+   * - Corner
+     - Setup slack, model minus flat (ps)
+     - Hold slack, model minus flat (ps)
+   * - SS
+     - -3.2 to -1.8
+     - -2.3 to -1.1
+   * - FF
+     - -2.6 to -1.6
+     - -2.4 to -1.4
 
-Pins and budgets
+The models time the func mode with ``scan_en`` free, so they also carry the
+arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 1.5 ns of setup
+at SS and cannot change within a 900 MHz cycle: in func mode the top must hold
+it at 0 by case analysis.
+
+Outline and pins
 ----------------
 
-The despreader port is on the west edge, the decoder port on the east edge,
-and clock, reset and scan on the south edge. Positions are pin centres in um
-from the block's lower left corner, read from the abstract of the third
-sign-off run (``cd0f29e``).
+The die is 182.304 x 140.234 um. Positions are pin centres in um from the
+block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,70 +143,258 @@ sign-off run (``cd0f29e``).
      - M9
      - 9 north-south straps a rail, 1.6 um wide, one every 20 um, each VSS strap 3.2 um west of a VDD strap
 
-The budgets of the functional mode count from the mean clock arrival at the
-block's registers.
+Signals use M1 to M7 inside the block, and the LEF blocks every routing layer
+over the whole outline. M8 and M9 carry the block's supply mesh.
+
+Supplies
+--------
+
+The top connects VDD and VSS to the block's M9 straps, at least once per strap
+and preferably with its own M9 or higher mesh lying on them. The block's own
+static drop is 1.89% of the supply (13.2 mV) with 3 mW for each SRAM and the
+straps held at the supply, which leaves 1.1% of the 3% budget to the grid and
+bumps above the block. The block draws 46.7 mW in the sustained workload, 35.7
+mW of it in the SRAMs.
+
+Clock
+-----
+
+``clk`` drives one tree inside the block, with the SRAM clock pins on it. The
+table gives the arrival of the rising edge after the edge at the ``clk`` pin,
+for a clock pin slew of 0 ps and without any driver at the pin. Early is the
+smallest early arrival, late the mean and the largest late arrival, all with
+the block's derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Count
+     - SS early min
+     - SS late mean
+     - SS late max
+     - FF early min
+     - FF late mean
+     - FF late max
+   * - every register and SRAM
+     - 7,146
+     - 238.3
+     - 306.0
+     - 329.5
+     - 145.2
+     - 186.3
+     - 208.1
+   * - registers of ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
+     - 19
+     - 275.1
+     - 320.2
+     - 320.5
+     - 174.4
+     - 201.6
+     - 202.0
+   * - register of ``din_ready``
+     - 1
+     - 263.1
+     - 308.6
+     - 308.6
+     - 175.1
+     - 203.8
+     - 203.8
+   * - registers of ``dout_valid``, ``dout_llr``
+     - 6
+     - 258.9
+     - 303.3
+     - 305.4
+     - 169.8
+     - 197.3
+     - 197.4
+   * - register of ``dout_ready``
+     - 1
+     - 258.9
+     - 302.8
+     - 302.8
+     - 169.8
+     - 197.2
+     - 197.2
+   * - first register of ``rst_n``
+     - 1
+     - 256.4
+     - 298.0
+     - 298.0
+     - 160.2
+     - 184.7
+     - 184.7
+   * - first flops of the scan chains
+     - 16
+     - 246.3
+     - 308.9
+     - 318.5
+     - 153.3
+     - 190.1
+     - 202.2
+   * - last flops of the scan chains
+     - 16
+     - 248.8
+     - 308.0
+     - 318.9
+     - 153.7
+     - 189.4
+     - 203.8
+
+All times are in ps. A top tree should deliver ``clk`` to the pin about
+306 ps (SS) or 186 ps (FF) ahead of its own registers' clock to balance the
+block's mean arrival. Within the block the port registers sit within 15 ps of
+the mean, so one latency serves every interface. Sign-off measures 45.4 ps of
+skew over the block's registers.
+
+Port budgets
+------------
+
+The block was closed to the budgets below. They count from the block's mean
+register clock arrival, which the delivered SDC stands in for with one
+register's clock pin (305.9 ps late and 257.2 ps early at SS, 188.8 and 161.7
+ps at FF). The top must meet the other side of each budget. An input delay is
+the latest time after the clock edge at which the top's data may arrive at the
+pin, and an output delay is the time that the top's path from the pin to its
+capturing register takes, its setup included.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget inside the block
+     - Block closed to (max / min)
+     - The top must meet
    * - ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
-     - input delay 445 ps
+     - input delay 445 / 0 ps
+     - data at the pin at most 445 ps after the edge at the block's registers, and not before it
    * - ``din_ready``
-     - output delay 445 ps
+     - output delay 445 / 0 ps
+     - pin to register in at most 445 ps with setup, and hold met for a value that changes at the edge
    * - ``dout_valid``, ``dout_llr``
-     - output delay 720 ps
+     - output delay 720 / 0 ps
+     - pin to register in at most 720 ps with setup, and hold met for a value that changes at the edge
    * - ``dout_ready``
-     - input delay 720 ps
+     - input delay 720 / 0 ps
+     - ready at the pin at most 720 ps after the edge, and not before it
    * - ``rst_n``
-     - input delay 555 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - 4.0 ns at the 10 ns shift clock
+     - input delay 555 / 0 ps
+     - reset at the pin at most 555 ps after the edge, and not before it
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 4,000 / 0 ps in the shift mode (10 ns)
+     - the same against the 10 ns shift clock
 
-Every input is registered before any logic, and every output leaves a flop.
-``rst_n`` is synchronous to ``clk`` and needs no synchronizer at the top.
+Every input is registered before any logic and every output leaves a flop.
+The clock uncertainty (30 ps setup, 8 ps hold) is the block's own, and the top
+applies its own on its side. Hold at the block's ports had at least 14.8 ps of
+slack at SS and 11.5 ps at FF in the view check's flat timing.
 
-Clock, scan and power
----------------------
+Decoder stop rule
+-----------------
 
-* ``clk`` drives one tree inside the block. Insertion delay at the registers and
-  SRAM clock pins is 333 to 383 ps at SS (mean 358 ps) and 190 to 229 ps at FF
-  (mean 206 ps), from ``make clock-report`` on the final database, and the
-  timing models carry it.
-* ``scan_en`` must be held low in functional operation. The 16 chains of 446 or
-  447 flops invert the shifted data at every flop.
-* VDD and VSS are reached on M9. The block's own static drop is 1.89% of the
-  supply with 3 mW for each SRAM, which leaves about 1% of the 3% budget to the
-  levels above.
-* Signals use M1 to M7. M8 and M9 carry the block's supply mesh.
+``dout_ready`` is registered once at the east edge. From the first cycle in
+which it is low until it is high again, the block presents at most two LLRs:
+the one already in its output register and the one loaded at the edge that
+samples the low ``dout_ready``. The specification allows four, so the decoder
+must be able to take four LLRs after it lowers ``dout_ready``. The bound is
+checked by an assertion in every testbench run (``doc/interface.rst``, Decoder
+port).
 
-Limits of the views
--------------------
+Reset
+-----
 
-The SRAM macros have typical timing and power views only, so paths and power
-that touch them are estimates. Hold inside the block is at least 8.2 ps at FF;
-flat timing at a top level has read 4 to 6 ps worse than a block alone.
+``rst_n`` is synchronous and active low. It is registered twice near its pin
+and then copied once for each unit, so the top needs no synchronizer for it
+but must meet its 555 ps budget. With E the first edge at which ``rst_n`` is
+sampled low and R the first at which it is sampled high again:
 
-The timing models are not yet safe for hold at a top level. Read by OpenSTA,
-the SS model gave the despreader inputs about 336 ps more hold slack than flat
-timing of the routed block, because its macro clock tree delay is taken off a
-check that already counts from the clock port (``runs/views_check.rst``). Time
-the top flat with the block's netlist and SPEF until the models are corrected.
+.. list-table::
+   :header-rows: 1
 
-The platform has one set of extraction rules, so the SS and FF parasitics are
-the same file and every timing figure of this block, at both corners, uses
-nominal wire resistance and capacitance. The corners vary the cells only.
-This leaves unchecked:
+   * - Edge
+     - ``din_ready``
+     - ``dout_valid``
+     - Block
+   * - before E+2
+     - as before the reset
+     - as before the reset
+     - running
+   * - E+2
+     - 0
+     - 0
+     - stopping
+   * - E+3 until R+2
+     - 0
+     - 0
+     - every register with a reset holds its reset value
+   * - R+2
+     - 1
+     - 0
+     - leaving reset
+   * - R+3 on
+     - 1 while there is room
+     - 0 until the first LLR of a new packet
+     - running; the first beat can transfer at R+3
 
-* setup with high wire RC at SS, where long nets (port nets, the broadcast
-  copies of the branch metrics, the survivor bank data) would be slower than
-  reported;
-* hold with low wire RC at FF, where paths whose delay is mostly wire (scan-in
-  hops between neighbouring flops, the SRAM pin nets) would be faster than
-  reported;
-* clock skew with wire variation, since the tree's branches differ in length
-  and a real RC corner moves them apart.
+One sampled low edge is enough. ``dout_llr`` has no reset and means nothing
+while ``dout_valid`` is 0. ``scan_out`` shows the last flop of each chain and
+has no defined value in func mode. Every beat, sample and LLR in flight at the
+reset is lost, and a link whose packet was in flight needs a new context
+before its next packet (``doc/interface.rst``, Reset).
 
-The setup margin (30 ps of uncertainty and 5% OCV) and the hold margin (8 ps of
-uncertainty plus the slack that remains) are the only cover for these.
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Clock
+     - Constraints
+   * - func
+     - 0
+     - ``clk`` at 1111 ps
+     - ``malaita_eq.func.sdc``
+   * - shift
+     - 1
+     - ``clk`` at 10 ns
+     - ``malaita_eq.shift.sdc``
+
+There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 2, 3 and 8 hold
+447 flops and the others 446, 7,139 flops in all. Every flop of the block is a
+scan flop, and every clock gate passes the clock while ``scan_en`` is high.
+
+* Shift: hold ``scan_en`` at 1 and apply the chain length in ``clk`` pulses at
+  100 MHz or slower. A bit applied to ``scan_in[k]`` before edge t appears on
+  ``scan_out[k]`` after edge t+L-1, for a chain of L flops. The scan flops have
+  only an inverting output, so the bit comes out inverted for an odd L and
+  true for an even L.
+* Capture: set ``scan_en`` to 0 at least 1.5 ns (SS) before the capture edge,
+  which the func mode times at up to 900 MHz.
+* ``rst_n`` does not act during shift, since the reset is synchronous and
+  reaches the flops only through their functional input.
+
+The shift of every chain is simulated on the final netlist at 100 MHz by
+``make scan-sim``.
+
+Known limits
+------------
+
+* The SRAM macros have typical timing and power views only. Their paths and
+  power, and every figure that involves them, are estimates. The block's
+  constraints give them twice the cell derate (10%).
+* The platform has one set of extraction rules, so the SS and FF parasitics
+  are the same file and every timing figure uses nominal wire resistance and
+  capacitance. Setup with high wire RC at SS (long nets such as the port nets,
+  the broadcast copies of the branch metrics and the survivor bank data), hold
+  with low wire RC at FF (scan hops between neighbouring flops, SRAM pin nets)
+  and clock skew under wire variation are not checked. The 30 ps setup and
+  8 ps hold uncertainty and the remaining slack are the only cover for them.
+* Hold inside the block is at least 8.2 ps at FF. Flat timing at a top level
+  has read 4 to 6 ps worse than a block alone on this kit.
+* The GDS has no metal fill. The kit's rule deck has no density rule and the
+  platform gives no fill pattern. The SRAMs are empty cells in the GDS, since
+  the kit provides them as abstracts only.
+* The models carry the func mode with ``scan_en`` free. No model of the shift
+  mode alone is delivered. Its constraints are in ``malaita_eq.shift.sdc``.
+* The models give no power. Use the figures above.

@@ -1,69 +1,135 @@
 View check runs
 ===============
 
-``make view-check`` reads the hand-off views of ``build/flow/views`` as an integrator will, with two scripts of the
-project: ``scripts/check_views.py`` compares the ports of the LEF, both timing models and both netlists and looks for
-paths of the build machine in every view, and ``scripts/check_views_top.tcl`` links the LEF and both models at a
-trivial top level in OpenROAD and requires an arc to the clock on every pin but ``scan_en`` (held at 0 in the func
-mode) and ``dout_llr[0]`` (constant).
+``make view-check`` reads the hand-off views of ``build/flow/views`` as an integrator will, with three scripts of the
+project:
 
-First run
----------
+* ``scripts/check_views.py`` compares the ports of the LEF, the four timing models and both netlists, requires the
+  supplies as M9 pins in the LEF and as pg_pins in every model, requires LEF obstructions over the whole outline on
+  M1 to M9, and looks for paths of the build machine in every view;
+* ``scripts/check_views_top.tcl`` links the LEF and the four models at a trivial top level in OpenROAD and requires
+  an arc to the clock on every pin but the constant ``dout_llr[0]``;
+* ``scripts/compare_views_timing.tcl`` times each corner's models at that top level and the routed block on its own
+  SPEF, with the same port budgets, and fails if a model's setup or hold slack at any port is above flat timing.
+  Its flat sessions also print the clock insertion figures of the integration notes.
 
-On the views of the third sign-off run (``cd0f29e``) the first script failed::
+All runs below are on the database of the third sign-off run (``cd0f29e``), with the views rebuilt by the commit
+named and no stage run again.
+
+Supply pins
+-----------
+
+On the first views, the first script failed::
 
    FAIL SS Liberty gives supply VSS as a signal pin (input), not a pg_pin
    FAIL SS Liberty gives supply VDD as a signal pin (input), not a pg_pin
-   FAIL FF Liberty gives supply VSS as a signal pin (input), not a pg_pin
-   FAIL FF Liberty gives supply VDD as a signal pin (input), not a pg_pin
 
-``write_timing_model`` gives the block's supply pins as plain inputs with no voltage map, so a top level would read
-VDD and VSS as signals. ``flow/views.tcl`` now rewrites them as pg_pins of type primary_power and primary_ground and
-adds the corner's voltage map (0.63 V at SS, 0.77 V at FF, from the model's nom_voltage), and stops if the pins are
-not found as the tool wrote them. The abstract session also writes ``malaita_eq.pg.v``, the netlist with supply
-connections.
-
-Result
-------
-
-With those changes ``make views view-check`` on the database of the third run (views rebuilt at ``3579bd8``, no stage
-rerun) passed::
-
-   LEF: 63 signal pins, supplies ['VDD', 'VSS']
-   Liberty SS: 63 signal pins, supplies {'VSS': 'pg_pin', 'VDD': 'pg_pin'}
-   Liberty FF: 63 signal pins, supplies {'VSS': 'pg_pin', 'VDD': 'pg_pin'}
-   check_views: LEF, Liberty and netlists agree on every port, and no view names a build path
-   check_views_top: malaita_eq linked from its LEF and its SS and FF models, 63 pins with their arcs
-
-Both scripts were seen to fail on a copy of the views whose SS model had ``din_valid`` renamed::
+``write_timing_model`` gives the supply pins as plain inputs with no voltage map. The models now give VDD and VSS as
+pg_pins on the corner's voltage map (0.63 V at SS, 0.77 V at FF), and the abstract session also writes
+``malaita_eq.pg.v``, the netlist with supply connections. Both scripts were seen to fail on a copy of the views whose
+SS model had ``din_valid`` renamed::
 
    FAIL din_valid is in the LEF but not in the SS Liberty
-   FAIL din_valid_x is in the SS Liberty but not in the LEF
    check_views_top: no arc to the clock in the models for din_valid
 
-Not done yet
-------------
+Timing models
+-------------
 
-The models' port timing is not yet compared with flat timing by a committed check. A first comparison at SS, by a
-script that is not in the repository, timed each port of the routed block on its own SPEF and the SS model at a
-trivial top level, with every budget moved by the reference register's clock arrival (306 ps late, 257 ps early).
-It found the model far off: on the despreader inputs the model's hold slack was about 336 ps above flat timing
-(404.4 against 68.5 ps on ``din_i[0]``) and its setup slack about 228 ps below. The model carries a macro clock tree
-delay (314 ps for hold, 251 ps for setup at ``din_i[0]``), which OpenSTA takes off the required time of both checks
-on top of constraints that already count from the clock port::
+The models of ``write_timing_model`` did not hold against flat timing. With the clock propagated at the top, their
+port slacks were above flat timing at every port:
 
-   8.00 ^ u_block/clk (malaita_eq)
-   313.78 -305.78   macro clock tree delay
-   158.61 -147.17   library hold time
-           404.17   slack (MET)
+.. list-table::
+   :header-rows: 1
 
-A second trial, on copies of both models without their two clock tree path arcs, put the inputs within reach of
-flat timing but still optimistic: the model's setup and hold slacks on ``din_i[0]``, ``dout_ready``, ``rst_n`` and
-``scan_in[0]`` were 20 to 23 ps above flat timing at SS and 12 to 13 ps above at FF, about what the 5% OCV derate
-of flat timing takes from the block's 300 ps clock tree. The outputs of that trial are not reported here, since the
-trial moved their budgets by the reference arrival with the sign of an input.
+   * - Model minus flat (ps)
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS, ``write_timing_model``
+     - +18.4 to +37.4
+     - +6.0 to +22.6
+     - +6.5 to +20.5
+     - +47.0 to +70.4
+   * - FF, ``write_timing_model``
+     - +10.8 to +25.5
+     - 0.0 to +13.7
+     - +5.0 to +13.2
+     - +26.5 to +36.5
+   * - SS, measured arcs, no guard band
+     - -0.2 to +0.2
+     - -0.3 to +0.2
+     - -1.2 to -0.1
+     - 0.0 to +0.9
+   * - FF, measured arcs, no guard band
+     - -0.1 to +0.4
+     - -0.4 to +0.1
+     - -0.6 to +0.1
+     - -0.2 to +0.6
+   * - SS, released (2 ps guard band)
+     - -2.2 to -1.8
+     - -2.3 to -1.8
+     - -3.2 to -2.1
+     - -2.0 to -1.1
+   * - FF, released (2 ps guard band)
+     - -2.1 to -1.6
+     - -2.4 to -1.9
+     - -2.6 to -1.9
+     - -2.2 to -1.4
 
-Until this is resolved the models must not be used for hold at a top level. The fix still to be made is in the
-models themselves (no clock tree path arcs, and the clock tree's OCV kept in the arcs or given as a derate for the
-top), and the comparison must become a check of the view set, seen to fail on the current models. The GDS carries no metal fill, and the SRAMs are empty cells in
-it. No release run has been made from these scripts.
+Each row covers the 62 timed ports at three conditions: ideal slews with a 10 fF load, 40 ps slews with 23.04 fF
+(on the models' table points), and 30 ps clock and 60 ps data slew with 60 fF (between them). There were three
+causes:
+
+* ``write_timing_model`` leaves out the OCV derates of the block's constraints. With the derates taken out of the
+  flat timing as well, the old SS model matched it exactly at the inputs.
+* It gives one clock-to-output delay, the late one, for both checks, so output hold was optimistic by the spread
+  between the early and the late path (about 35 to 48 ps at SS before the derates).
+* Its constraints are scalars, so the input and clock slews of a top level moved flat timing and not the model.
+
+With an ideal clock at the top, OpenSTA also takes the models' clock tree path off every check, which put the first
+trial of the SS model 336 ps above flat timing for hold at the despreader inputs. Flat timing with ideal clocks does
+the same, so the notes ask for a propagated clock instead.
+
+``flow/views.tcl`` now keeps ``write_timing_model`` only for the pins and the clock tree path. It times the routed
+block at the corner alone, with the budgets and driving cells taken out, zero uncertainty, ``scan_en`` free and zero
+delay at every port, and reads each port's slack at 28 points (4 clock slews by 7 data slews and loads).
+``flow/views_model.py`` turns these into a max model with the late arcs and a min model with the early arcs. The
+unguarded models were still up to 0.9 ps optimistic at output hold, where the delay bends at loads under 12 fF and
+a table read between its points misses the bend, so every arc now carries a guard band of 2 ps in the pessimistic
+direction. The comparison was seen to fail on the old models (360 of 360 checks at each corner) and on the unguarded
+models (171 at SS, 176 at FF), and passes on the released models::
+
+   compare_views_timing: SS setup slack of the model minus flat timing -3.2 to -1.8 ps over 180 checks
+   compare_views_timing: SS hold slack of the model minus flat timing -2.3 to -1.1 ps over 180 checks
+   compare_views_timing: the SS model is nowhere more optimistic than flat timing
+   compare_views_timing: FF setup slack of the model minus flat timing -2.6 to -1.6 ps over 180 checks
+   compare_views_timing: FF hold slack of the model minus flat timing -2.4 to -1.4 ps over 180 checks
+   compare_views_timing: the FF model is nowhere more optimistic than flat timing
+
+Each corner session takes 107 s with 8 threads, and each flat session of the check 46 to 50 s.
+
+Abstract obstructions
+---------------------
+
+``write_abstract_lef -bloat_occupied_layers`` ended every obstruction at y = 136.445 um, the top of the block's
+last shape, 3.8 um below the top edge. The strip above was open to a top level's router on every layer. The first
+script, extended to check the obstructions, failed on that LEF::
+
+   FAIL LEF obstruction on M1 does not cover the outline 182.304 x 140.234
+   ...
+   FAIL LEF obstruction on M9 does not cover the outline 182.304 x 140.234
+
+The abstract session now widens every obstruction to the outline, and the check passes::
+
+   check_views: LEF, Liberty and netlists agree on every port, the LEF obstructs the whole outline, and no view names a build path
+   check_views_top: malaita_eq linked from its LEF and its SS and FF models, 63 pins with their arcs
+
+Not checked
+-----------
+
+* The comparison covers the func mode. The models carry the ``scan_en`` arcs with ``scan_en`` free, which flat
+  timing of the func mode holds at 0, so those arcs are compared with nothing.
+* The models are compared at three conditions, not at every slew and load a top level may give.
+* The models were read by OpenSTA only.
+* The SS and FF parasitics come from the same extraction rules, and the comparison shares that limit.

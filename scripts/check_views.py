@@ -189,7 +189,7 @@ def main():
     if failures:
         print(f"check_views: {len(failures)} failures")
         sys.exit(1)
-    print("check_views: LEF, Liberty and netlists agree on every port, and no view names a build path")
+    print("check_views: LEF, Liberty and netlists agree on every port, the LEF obstructs the whole outline, and no view names a build path")
 
 
 if __name__ == "__main__":

@@ -76,15 +76,15 @@ reads them back (`doc/integration.rst`, `runs/views_check.rst`).
 | Layout | `final/malaita_eq.gds` | `make gds` |
 | Abstract | `views/malaita_eq.lef` | `make views` |
 | Netlist, and netlist with supplies | `views/malaita_eq.v`, `views/malaita_eq.pg.v` | `make views` |
-| Timing models | `views/malaita_eq_SS.lib`, `views/malaita_eq_FF.lib` | `make views` |
+| Timing models, max and min at each corner | `views/malaita_eq_SS_max.lib`, `_SS_min.lib`, `_FF_max.lib`, `_FF_min.lib` | `make views` |
 | Parasitics | `views/malaita_eq_SS.spef`, `views/malaita_eq_FF.spef` | `make views` |
 | Constraints | `views/malaita_eq.func.sdc`, `views/malaita_eq.shift.sdc` | `make views` |
 
-The views of the signed-off layout were rebuilt at `3579bd8`, after the models'
-supply pins were made pg_pins, and pass the view check. A first comparison of
-the SS model with flat timing found its hold slack at the despreader inputs
-about 336 ps too optimistic (`runs/views_check.rst`), so the models are not yet
-fit for hold at a top level, and no release has been made.
+The timing models are measured in flat timing of the routed block, with its
+OCV derates and a 2 ps guard band. The view check finds them 1.1 to 3.2 ps more
+pessimistic than flat timing at every port and corner. The GDS has no metal
+fill, since the kit gives no density rule or fill pattern, and the SRAMs are
+empty cells in it.
 
 ## RTL freeze
 
