@@ -4,10 +4,10 @@ Malaita-EQ integration notes
 Malaita-EQ is delivered as a hardened block for flat placement in the baseband
 of the handset chip. It runs on one clock, ``clk``, at 900 MHz, takes despread
 samples on its west edge and gives LLRs on its east edge. These notes give what
-the top level must connect, meet and allow for. Unless a table says otherwise,
-figures come from the release database, the layout of commit ``cd0f29e``
-(``runs/signoff_third.rst``), and its views as built by ``make views`` and read
-by ``make view-check``.
+the top level must connect, meet and allow for. Figures come from the release
+run of version 1.0 at commit ``649f7a9`` (``runs/release_1_0.rst``), its
+database and its views as built by ``make views`` and read by ``make
+view-check``.
 
 Views
 -----
@@ -178,25 +178,25 @@ the block's derates.
      - FF late max
    * - every register and SRAM
      - 7,146
-     - 238.3
-     - 306.0
+     - 238.4
+     - 306.1
      - 329.5
-     - 145.2
-     - 186.3
+     - 145.3
+     - 186.4
      - 208.1
    * - registers of ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
      - 19
-     - 275.1
-     - 320.2
-     - 320.5
-     - 174.4
-     - 201.6
-     - 202.0
+     - 275.2
+     - 320.3
+     - 320.7
+     - 174.5
+     - 201.7
+     - 202.1
    * - register of ``din_ready``
      - 1
-     - 263.1
-     - 308.6
-     - 308.6
+     - 263.2
+     - 308.7
+     - 308.7
      - 175.1
      - 203.8
      - 203.8
@@ -204,47 +204,47 @@ the block's derates.
      - 6
      - 258.9
      - 303.3
-     - 305.4
+     - 305.5
      - 169.8
      - 197.3
      - 197.4
    * - register of ``dout_ready``
      - 1
      - 258.9
-     - 302.8
-     - 302.8
+     - 302.7
+     - 302.7
      - 169.8
      - 197.2
      - 197.2
    * - first register of ``rst_n``
      - 1
-     - 256.4
-     - 298.0
-     - 298.0
-     - 160.2
-     - 184.7
-     - 184.7
+     - 256.5
+     - 298.2
+     - 298.2
+     - 160.3
+     - 184.8
+     - 184.8
    * - first flops of the scan chains
      - 16
      - 246.3
-     - 308.9
-     - 318.5
+     - 309.0
+     - 318.7
      - 153.3
-     - 190.1
-     - 202.2
+     - 190.2
+     - 202.3
    * - last flops of the scan chains
      - 16
-     - 248.8
-     - 308.0
-     - 318.9
+     - 248.9
+     - 308.1
+     - 319.2
      - 153.7
-     - 189.4
+     - 189.5
      - 203.8
 
 All times are in ps. A top tree should deliver ``clk`` to the pin about
 306 ps (SS) or 186 ps (FF) ahead of its own registers' clock to balance the
 block's mean arrival. Within the block the port registers sit within 15 ps of
-the mean, so one latency serves every interface. Sign-off measures 45.4 ps of
+the mean, so one latency serves every interface. Sign-off measures 45.6 ps of
 skew over the block's registers.
 
 Port budgets
@@ -252,7 +252,7 @@ Port budgets
 
 The block was closed to the budgets below. They count from the block's mean
 register clock arrival, which the delivered SDC stands in for with one
-register's clock pin (305.9 ps late and 257.2 ps early at SS, 188.8 and 161.7
+register's clock pin (305.4 ps late and 257.7 ps early at SS, 187.3 and 160.7
 ps at FF). The top must meet the other side of each budget. An input delay is
 the latest time after the clock edge at which the top's data may arrive at the
 pin, and an output delay is the time that the top's path from the pin to its
@@ -285,8 +285,8 @@ capturing register takes, its setup included.
 
 Every input is registered before any logic and every output leaves a flop.
 The clock uncertainty (30 ps setup, 8 ps hold) is the block's own, and the top
-applies its own on its side. Hold at the block's ports had at least 14.8 ps of
-slack at SS and 11.5 ps at FF in the view check's flat timing.
+applies its own on its side. Hold at the block's ports had at least 15.1 ps of
+slack at SS and 10.3 ps at FF in the view check's flat timing.
 
 Decoder stop rule
 -----------------
@@ -390,7 +390,7 @@ Known limits
   with low wire RC at FF (scan hops between neighbouring flops, SRAM pin nets)
   and clock skew under wire variation are not checked. The 30 ps setup and
   8 ps hold uncertainty and the remaining slack are the only cover for them.
-* Hold inside the block is at least 8.2 ps at FF. Flat timing at a top level
+* Hold inside the block is at least 8.1 ps at FF. Flat timing at a top level
   has read 4 to 6 ps worse than a block alone on this kit.
 * The GDS has no metal fill. The kit's rule deck has no density rule and the
   platform gives no fill pattern. The SRAMs are empty cells in the GDS, since

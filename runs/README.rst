@@ -128,6 +128,16 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,848 (67,420 cells)
      - ``signoff_third.rst``
+   * - release 1.0, clean clone, ``make signoff``
+     - ``649f7a9``
+     - final and views, SIGNOFF PASS
+     - +43.1
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 8,848 (67,420 cells)
+     - ``release_1_0.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -136,4 +146,5 @@ gap, and the flow view was given the shift period on scan_en after repair
 stalled at -12.2 ps on the scan-enable pins. Mutant and coverage
 runs are in ``mutants.rst``. The changes that led to the third sign-off run are
 recorded in ``power_grid.rst``, ``clock_balance.rst``, ``route_eco.rst``,
-``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``.
+``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``. The views of
+the release and their check are in ``views_check.rst``.

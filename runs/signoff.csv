@@ -10,10 +10,10 @@ malaita_eq,core_area_um2,23835.6
 malaita_eq,die_area_um2,25565.2
 malaita_eq,excepted_endpoints,0
 malaita_eq,exceptions,2
-malaita_eq,hold_slack_ns,0.008153
+malaita_eq,hold_slack_ns,0.008144
 malaita_eq,period_ns,1.111
-malaita_eq,power_mw,46.7249
-malaita_eq,setup_slack_ns,0.03757
+malaita_eq,power_mw,46.7255
+malaita_eq,setup_slack_ns,0.043132
 malaita_eq,synth_cells,64417
 malaita_eq,timed_endpoints,30166
-malaita_eq,wire_length_um,319928
+malaita_eq,wire_length_um,319943

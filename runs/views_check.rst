@@ -109,6 +109,53 @@ models (171 at SS, 176 at FF), and passes on the released models::
 
 Each corner session takes 107 s with 8 threads, and each flat session of the check 46 to 50 s.
 
+The release run (``649f7a9``, ``runs/release_1_0.rst``) built the views from its own database and repeated the
+check with the same summary. By port budget, its tables give (model minus flat, ps, over the three conditions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
+     - -2.2 to -1.8
+     - -2.2 to -1.8
+     - -2.1 to -1.6
+     - -2.4 to -1.9
+   * - ``din_ready``
+     - -2.7 to -2.5
+     - -1.7 to -1.3
+     - -2.4 to -2.2
+     - -1.8 to -1.6
+   * - ``dout_valid``, ``dout_llr``
+     - -3.2 to -2.1
+     - -2.0 to -1.1
+     - -2.6 to -2.0
+     - -2.0 to -1.4
+   * - ``dout_ready``
+     - -2.2 to -1.8
+     - -2.2 to -1.8
+     - -2.1 to -1.6
+     - -2.4 to -1.9
+   * - ``rst_n``
+     - -2.2 to -1.9
+     - -2.2 to -1.8
+     - -2.1 to -1.6
+     - -2.4 to -1.9
+   * - ``scan_in``
+     - -2.1 to -1.8
+     - -2.3 to -1.9
+     - -2.0 to -1.6
+     - -2.4 to -1.9
+   * - ``scan_out``
+     - -3.1 to -2.1
+     - -1.9 to -1.1
+     - -2.6 to -1.9
+     - -2.2 to -1.5
+
 Abstract obstructions
 ---------------------
 

@@ -8,25 +8,26 @@ block is hardened flat on ASAP7 at 900 MHz, with six SRAM macros and about 64,00
 cells (7,139 scan flops). Inside a packet it decides one symbol every cycle,
 900 Msym/s, and packets may be up to 65,535 symbols long.
 
-![Routed design, cells coloured by unit](doc/images/malaita_eq_final.png)
+<img src="doc/images/malaita_eq_final.png" alt="Routed design, cells coloured by unit" width="450">
 
-Routed design (`make picture`, from the final database of commit `cd0f29e`):
-FIR red, branch metrics orange, ACS dark green, LMS light green, traceback
-lilac, egress brown, ingress and sample buffer blue, macros grey (context SRAM
-north-west, sample buffer south-west, survivor banks north-east with their
-pins facing west).
+Released layout (`make picture`, from the final database of the release run
+at `649f7a9`): FIR red, branch metrics orange, ACS dark green, LMS light green,
+traceback lilac, egress brown, ingress and sample buffer blue, macros grey
+(context SRAM north-west, sample buffer south-west, survivor banks north-east
+with their pins facing west).
 
 ## Targets
 
-Figures come from the third whole sign-off run, `make signoff` in a clean
-clone of commit `cd0f29e` (`runs/signoff_third.rst`), which ended SIGNOFF PASS
-with `signoff/pending` empty, and from the project's own checks on the same
-database.
+Version 1.0 is signed off. The figures come from its release run, `make
+signoff` in a clean clone of commit `649f7a9` with an empty `build/`
+(`runs/release_1_0.rst`), which ended SIGNOFF PASS with `signoff/pending`
+empty, and from the project's own checks on the same database. The tag `v1.0`
+adds only the run's records to that commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +37.6 ps, TNS 0, extracted, both modes | sign-off `slack` |
-| Hold | 8 ps uncertainty, at SS and FF | +8.2 ps (FF) | sign-off `slack` |
+| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +43.1 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +8.1 ps (FF), +14.1 ps (SS) | sign-off `slack` |
 | Despreader port | input 445 ps, `din_ready` output 445 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
 | Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 19.1 ps | sign-off `slack`, `clocks` |
 | Reset | input 555 ps | met | sign-off `slack` |
@@ -35,14 +36,15 @@ database.
 | Stop bound | at most 4 LLRs after `dout_ready` falls | 2 | bench, every run |
 | Die area | at most 25,566 um2 | 25,565 um2, die 182.304 x 140.234 um fixed in the floorplan stage | sign-off `placement`, `goals` |
 | Utilization | 54% at 1.3:1 when the outline was fixed | 54.54% at the floorplan, 56.9% after routing | `scripts/check_floorplan.py`, sign-off `placement` |
-| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 30.8%, RVT 69.2% of 67,419 cells) | `scripts/vt_share.py` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 30.8%, RVT 69.2% of 67,420 cells) | `scripts/vt_share.py` |
 | Signal routing | M1 to M7, grid on M8 and M9 | M2 to M7, nothing on M8 or M9, no router violation | sign-off `routing` |
 | Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.89% (13.2 mV) | sign-off `ir` |
 | Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz | `scripts/scan_shift.py` on the final database |
-| DRC | no class of marker beyond a stock block's | none judged (15,518 markers in 12 stock classes) | sign-off `drc` |
-| LVS | clean | clean | sign-off `lvs` |
+| DRC | no class of marker beyond a stock block's | none judged (15,491 markers in 12 stock classes) | sign-off `drc` |
+| LVS | clean | clean (metal traced to the cell pins, the kit has no LVS deck) | sign-off `lvs` |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; models 1.1 to 3.2 ps more pessimistic than flat timing | `make view-check` |
 
-Clock skew at the registers is 45.4 ps by sign-off and 50.3 ps at SS by
+Clock skew at the registers is 45.6 ps by sign-off and 50.6 ps at SS by
 `make clock-report`. Power is 46.7 mW on the workload, 35.7 mW of it in the
 macros. Figures that touch the SRAMs are estimates, because their timing and
 power views are typical only, and both corners use one set of extraction rules
@@ -50,20 +52,17 @@ power views are typical only, and both corners use one set of extraction rules
 
 ## Status
 
-The block is signed off at commit `cd0f29e`. Since the second run:
+The block is signed off and released as version 1.0. What stays open:
 
-* closed: DRC on the power grid (M6 and M7 straps replace the M5-to-M8 via
-  stacks, `runs/power_grid.rst`); the peak rate (the decode walk decides a
-  symbol every cycle, `runs/rtl_freeze.rst`, review findings R3-1 to R3-8 in
-  `doc/design_review.rst`); clock skew from 100.4 to 45.4 ps and hold buffers
-  at the clock tree stage from 4,416 to 2,196 (`runs/clock_balance.rst`); the
-  five mutant survivors, proved equivalent in `runs/mutants.rst`; CI time
-  (`runs/ci_time.rst`);
-* open: nothing in `signoff/pending`. A train of 1,000-symbol packets leaves at
-  0.914 LLRs a cycle, since each packet adds about 90 cycles that do not overlap
-  the next (specification, section Throughput). The mutant proofs are written
-  arguments, not machine-checked. The clock report's 50.3 ps skew is 0.3 ps
-  above the 50 ps aim.
+* A train of 1,000-symbol packets leaves at 0.914 LLRs a cycle, since each
+  packet adds about 90 cycles that do not overlap the next (specification,
+  section Throughput).
+* The four mutant survivors rest on written proofs, not machine-checked ones
+  (`runs/mutants.rst`).
+* The clock report's 50.6 ps skew at SS is 0.6 ps above the 50 ps aim of the
+  clock balancing work. Sign-off reads 45.6 ps.
+* DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
+  deck, and its SRAMs are abstracts with typical views only.
 
 ## Hand-off views
 
