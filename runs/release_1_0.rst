@@ -11,6 +11,13 @@ and every own check passed, so the make target exited 0 after 2,957 s (49 min 17
 empty. The release is tagged ``v1.0``. It adds to ``649f7a9`` only this record, ``runs/signoff.csv`` from the run,
 and the figures of the run in the README, the run table and the integration notes, none of which a stage reads.
 
+Afterwards ``make signoff`` ran at ``a0f470c``, the tagged commit, over the release run's ``build/``. No stage ran
+again, since no input of one had changed, and the sign-off compared the recorded figures::
+
+   SIGNOFF PASS malaita_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks passed again, and the run took 790 s.
+
 Targets
 -------
 
