@@ -26,7 +26,7 @@ view-check`` reads them as an integrator will (``runs/views_check.rst``).
    * - Layout
      - ``final/malaita_eq.gds``
      - ``make gds``
-     - standard cells, fill and decap from the kit's GDS; the SRAMs are empty cells
+     - standard cells, fill and decap from the kit's GDS, with the SRAMs as empty cells
    * - Abstract
      - ``views/malaita_eq.lef``
      - ``make views``
@@ -333,7 +333,7 @@ sampled low and R the first at which it is sampled high again:
    * - R+3 on
      - 1 while there is room
      - 0 until the first LLR of a new packet
-     - running; the first beat can transfer at R+3
+     - running, and the first beat can transfer at R+3
 
 One sampled low edge is enough. ``dout_llr`` has no reset and means nothing
 while ``dout_valid`` is 0. ``scan_out`` shows the last flop of each chain and

@@ -6,9 +6,9 @@ project:
 
 * ``scripts/check_views.py`` compares the ports of the LEF, the four timing models and both netlists, requires the
   supplies as M9 pins in the LEF and as pg_pins in every model, requires LEF obstructions over the whole outline on
-  M1 to M9, and looks for paths of the build machine in every view;
+  M1 to M9, and looks for paths of the build machine in every view.
 * ``scripts/check_views_top.tcl`` links the LEF and the four models at a trivial top level in OpenROAD and requires
-  an arc to the clock on every pin but the constant ``dout_llr[0]``;
+  an arc to the clock on every pin but the constant ``dout_llr[0]``.
 * ``scripts/compare_views_timing.tcl`` times each corner's models at that top level and the routed block on its own
   SPEF, with the same port budgets, and fails if a model's setup or hold slack at any port is above flat timing.
   Its flat sessions also print the clock insertion figures of the integration notes.
