@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds scan_en high. Every scan flop then samples SI, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The test clock runs at 100 MHz for shift and for stuck-at capture, and scan_en is left free. Every shift path,
+# every capture path and the scan_en tree to the SE pins of the scan flops and clock gates are then timed in one mode.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains, south edge
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]

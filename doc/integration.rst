@@ -81,6 +81,21 @@ the data pin's slew (5 to 320 ps), delay tables by the clock pin's slew and the
 load (2.9 to 184 fF). Every arc carries a guard band of 2 ps towards
 pessimism, to cover reading a table between its points.
 
+The pin limits end where the tables end, so a top level that goes beyond them
+gets a limit violation instead of an extrapolated arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Limit
+   * - ``clk``
+     - ``max_transition`` 80 ps
+   * - every other input
+     - ``max_transition`` 320 ps
+   * - every output
+     - ``max_capacitance`` 184.32 fF
+
 We measure the arcs in flat timing of the routed block at every table point,
 because the models of ``write_timing_model`` were 12 to 70 ps optimistic at
 the ports (one clock-to-output delay for both checks, and no OCV). The view
@@ -102,8 +117,9 @@ SPEF, with the same port budgets, at three sets of slews and loads:
 
 The models time the func mode with ``scan_en`` free, so they also carry the
 arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 1.5 ns of setup
-at SS and cannot change within a 900 MHz cycle: in func mode the top must hold
-it at 0 by case analysis.
+at SS and cannot change within a 900 MHz cycle. In func mode the top must hold
+it at 0 by case analysis, and it is timed against the 10 ns test clock in the
+shift mode (section Modes and scan).
 
 Outline and pins
 ----------------
@@ -356,26 +372,51 @@ Modes and scan
      - ``clk`` at 1111 ps
      - ``malaita_eq.func.sdc``
    * - shift
-     - 1
+     - free
      - ``clk`` at 10 ns
      - ``malaita_eq.shift.sdc``
 
-There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 2, 3 and 8 hold
-447 flops and the others 446, 7,139 flops in all. Every flop of the block is a
-scan flop, and every clock gate passes the clock while ``scan_en`` is high.
+The shift mode covers both scan shift and stuck-at capture at 100 MHz. It
+leaves ``scan_en`` free with the 4,000 ps input budget of the scan ports, so
+the shift paths, the capture paths and the ``scan_en`` tree itself are timed
+against the 10 ns test clock. There are 16 chains, ``scan_in[k]`` to
+``scan_out[k]``. Chains 2, 3 and 8 hold 447 flops and the others 446, 7,139
+flops in all. Every flop of the block is a scan flop, and every clock gate
+passes the clock while ``scan_en`` is high.
 
 * Shift: hold ``scan_en`` at 1 and apply the chain length in ``clk`` pulses at
   100 MHz or slower. A bit applied to ``scan_in[k]`` before edge t appears on
   ``scan_out[k]`` after edge t+L-1, for a chain of L flops. The scan flops have
   only an inverting output, so the bit comes out inverted for an odd L and
   true for an even L.
-* Capture: set ``scan_en`` to 0 at least 1.5 ns (SS) before the capture edge,
-  which the func mode times at up to 900 MHz.
+* Capture: lower ``scan_en`` after the last shift edge, apply one capture edge
+  10 ns or more later, and raise ``scan_en`` again after it. Each change of
+  ``scan_en`` must reach the pin at most 4,000 ps after the clock edge at the
+  block's registers, and not before that edge. At-speed capture is not
+  supported, because ``scan_en`` takes about 1.7 ns at SS to reach the last of
+  its sinks.
 * ``rst_n`` does not act during shift, since the reset is synchronous and
   reaches the flops only through their functional input.
 
 The shift of every chain is simulated on the final netlist at 100 MHz by
-``make scan-sim``.
+``make scan-sim``. The ``scan_en`` tree of the released layout, from sign-off's
+shift mode and ``make scan-enable-report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Sinks
+     - 7,217 (7,139 scan flop SE pins, 78 clock-gate test enables)
+   * - Buffers in the tree
+     - 574
+   * - Worst slew at a sink, worst fanout of a tree net
+     - 98.4 ps, 18
+   * - Setup slack of paths from ``scan_en`` (SS, FF)
+     - +4,154 ps, +4,975 ps
+   * - Hold slack of paths from ``scan_en`` (SS, FF)
+     - +61.5 ps, +20.5 ps
 
 Known limits
 ------------

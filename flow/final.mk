@@ -13,7 +13,7 @@ define final_session
 	@cat $(2)/logs/$(1).time
 endef
 
-.PHONY: final gds views view-check clock-report
+.PHONY: final gds views view-check clock-report scan-enable-report
 
 # FINAL STAGE
 FLOW_FINAL_FILES := $(addprefix $(FLOW_FINAL)/$(FLOW_TOP),.odb .def .v .rpt)
@@ -105,3 +105,24 @@ CLOCK_REPORT_SDC ?= $(FLOW_SDC)
 clock-report: $(filter $(FLOW_FINAL)/%,$(CLOCK_REPORT_DB)) scripts/clock_report.tcl $(FLOW_HOME)/corners.tcl
 	$(call final_session,clock_report,$(FLOW_FINAL),scripts/clock_report.tcl,CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC))
 	@grep -E '^(parasitics|FIGURE)' $(FLOW_FINAL)/logs/clock_report.log
+
+# SCAN ENABLE REPORT
+# Paths from scan_en and its buffer tree in the shift mode, where scan_en is free. It stops if no path is timed.
+scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl $(FLOW_HOME)/corners.tcl $(FLOW_SHIFT_SDC)
+	$(call final_session,scan_enable,$(FLOW_FINAL),scripts/scan_enable_report.tcl,SCAN_ENABLE_DB=$< SCAN_ENABLE_SDC=$(FLOW_SHIFT_SDC))
+	@grep -E '^(parasitics|FIGURE|endpoint|sinks|worst)' $(FLOW_FINAL)/logs/scan_enable.log
+
+# REPEATABILITY
+# Each stage runs again from the input database of the build, at the same thread count, and its DEF must equal the
+# build's. make -j2 runs two stages side by side.
+FLOW_REPEAT_STAGES := synth:-:synth.tcl floorplan:synth:floorplan.tcl macros:floorplan:macro_place.tcl \
+  taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl gplace:scan:global_place.tcl \
+  stitch:gplace:scan_stitch.tcl place:stitch:detail_place.tcl cts:place:cts.tcl groute:cts:global_route.tcl \
+  route:groute:detail_route.tcl eco:route:eco.tcl final:eco:final.tcl
+FLOW_REPEAT_TARGETS := $(foreach entry,$(FLOW_REPEAT_STAGES),repeat-$(firstword $(subst :, ,$(entry))))
+
+.PHONY: repeat-check $(FLOW_REPEAT_TARGETS)
+$(FLOW_REPEAT_TARGETS): repeat-%: scripts/repeat_stage.sh scripts/def_digest.tcl
+	@scripts/repeat_stage.sh $(subst :, ,$(filter $*:%,$(FLOW_REPEAT_STAGES)))
+
+repeat-check: $(FLOW_REPEAT_TARGETS)

@@ -119,9 +119,12 @@ def format_table(kind, template, values, indent):
     return f"{pad}{kind}({template}) {{\n{pad}  values ( \\\n{rows} );\n{pad}}}\n"
 
 
-def pin_group(name, direction, capacitance, timing, clock, indent):
+# Pin limits stop at the largest slew or load that the arcs were measured at, so a top level never reads a table
+# beyond its last point without a limit violation
+def pin_group(name, direction, capacitance, limit, timing, clock, indent):
     pad = " " * indent
     text = f'{pad}pin ("{name}") {{\n{pad}  direction : {direction};\n{pad}  capacitance : {capacitance:.4f};\n'
+    text += f"{pad}  {'max_transition' if direction == 'input' else 'max_capacitance'} : {limit:g};\n"
     text += f"{pad}  related_power_pin : VDD;\n{pad}  related_ground_pin : VSS;\n"
     if clock:
         text += f"{pad}  clock : true;\n"
@@ -230,7 +233,11 @@ def write_model(args, bound, settings, nominal, pins, buses, tree, inputs, outpu
                 timed += 1
         else:
             fail(f"{port} has direction {direction}")
-        return pin_group(port, direction, capacitance, timing, port == clock, indent)
+        if port == clock:
+            limit = max(settings["clock_slews"])
+        else:
+            limit = max(settings["data_slews"] if direction == "input" else settings["loads"])
+        return pin_group(port, direction, capacitance, limit, timing, port == clock, indent)
 
     members = {}
     for port in pins:

@@ -8,10 +8,11 @@ sign-off, and then the project's own checks, the view check included, on the sam
    SIGNOFF PASS malaita_eq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and every own check passed, so the make target exited 0 after 2,957 s (49 min 17 s). ``signoff/pending`` was
-empty. The release is tagged ``v1.0``. It adds to ``649f7a9`` only this record, ``runs/signoff.csv`` from the run,
-and the figures of the run in the README, the run table and the integration notes, none of which a stage reads.
+empty. Release 1.0 is commit ``649f7a9``, and the repository holds no tag for it. Commit ``a0f470c`` adds only this
+record, ``runs/signoff.csv`` from the run, and the figures of the run in the README, the run table and the integration
+notes, none of which a stage reads.
 
-Afterwards ``make signoff`` ran at ``a0f470c``, the tagged commit, over the release run's ``build/``. No stage ran
+Afterwards ``make signoff`` ran at ``a0f470c``, the record commit, over the release run's ``build/``. No stage ran
 again, since no input of one had changed, and the sign-off compared the recorded figures::
 
    SIGNOFF PASS malaita_eq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -103,6 +103,43 @@ def liberty_ports(text, top):
     return signals, supplies
 
 
+# Every input needs a max_transition and every output a max_capacitance within the range that the tables cover
+def liberty_limits(text, top, model):
+    indexes = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        for number, values in re.findall(r'index_(\d)\s*\(\s*"([^"]+)"\s*\)', body):
+            indexes[name, int(number)] = max(float(value) for value in values.split(","))
+    needed = {("constraint_template", 1), ("constraint_template", 2), ("delay_template", 1), ("delay_template", 2)}
+    if not needed <= set(indexes):
+        fail(f"{model} Liberty lacks the constraint or delay template indexes")
+        return 0
+    ranges = {
+        "clock": min(indexes["constraint_template", 1], indexes["delay_template", 1]),
+        "input": indexes["constraint_template", 2],
+        "output": indexes["delay_template", 2],
+    }
+    cell = re.search(rf'cell\s*\(\s*"?{re.escape(top)}"?\s*\)', text)
+    body = text[cell.end():] if cell else ""
+    limited = 0
+    for match in re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body):
+        name = match.group(1)
+        head = re.split(r"\b(?:timing|pin|pg_pin|bus)\s*\(", body[match.end():], maxsplit=1)[0]
+        direction = re.search(r"\bdirection\s*:\s*(\w+)\s*;", head)
+        direction = direction.group(1) if direction else "none"
+        kind = "clock" if re.search(r"\bclock\s*:\s*true\s*;", head) else direction
+        attribute = "max_capacitance" if direction == "output" else "max_transition"
+        limit = re.search(rf"\b{attribute}\s*:\s*([-0-9.eE+]+)\s*;", head)
+        if kind not in ranges:
+            fail(f"{model} Liberty pin {name} has direction {direction}")
+        elif not limit:
+            fail(f"{model} Liberty {kind} pin {name} has no {attribute}")
+        elif not 0 < float(limit.group(1)) <= ranges[kind]:
+            fail(f"{model} Liberty pin {name} has {attribute} {limit.group(1)}, beyond the tables' {ranges[kind]:g}")
+        else:
+            limited += 1
+    return limited
+
+
 # NETLIST
 def netlist_ports(text, top):
     module = re.search(rf"^module {re.escape(top)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
@@ -164,7 +201,8 @@ def main():
             model = f"{corner}_{bound}"
             text = read(f"{prefix}_{model}.lib")
             signals, supplies = liberty_ports(text, arguments.top)
-            print(f"Liberty {model}: {len(signals)} signal pins, supplies {supplies}")
+            limited = liberty_limits(text, arguments.top, model)
+            print(f"Liberty {model}: {len(signals)} signal pins, {limited} within pin limits, supplies {supplies}")
             compare("LEF", lef_signals, f"{model} Liberty", signals)
             for name in SUPPLIES:
                 if name not in supplies:
@@ -189,7 +227,8 @@ def main():
     if failures:
         print(f"check_views: {len(failures)} failures")
         sys.exit(1)
-    print("check_views: LEF, Liberty and netlists agree on every port, the LEF obstructs the whole outline, and no view names a build path")
+    print("check_views: LEF, Liberty and netlists agree on every port, every model pin has a limit within its tables, "
+          "the LEF obstructs the whole outline, and no view names a build path")
 
 
 if __name__ == "__main__":

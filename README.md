@@ -119,11 +119,11 @@ minutes 56 seconds at `a74081c` (`runs/ci_time.rst`). `.ci/run` installs what it
 |---|---|
 | `rtl/` | the RTL, one module per file, top `malaita_eq` |
 | `model/` | the bit-exact reference model and its tests |
-| `tb/` | the testbench, SRAM and clock-gate simulation models, the scan and four-state benches |
+| `tb/` | the testbench, SRAM and clock-gate simulation models, the scan and four-state benches, and the list of open items (`tb/pending`) |
 | `tests/` | the case generator and the generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and run records |
