@@ -268,8 +268,9 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 # LEGALIZATION
+# optimize_mirroring is left out. It visits nets in the order of a table keyed by memory address, so cells whose flips
+# tie were mirrored in one run and not in another from the same database (runs/repeatability.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

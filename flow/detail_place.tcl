@@ -34,8 +34,9 @@ repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # LEGALIZATION
+# optimize_mirroring is left out. It visits nets in the order of a table keyed by memory address, so cells whose flips
+# tie were mirrored in one run and not in another from the same database (runs/repeatability.rst).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
