@@ -25,6 +25,8 @@ help:
 	@echo "bench       every bench run on the RTL with Verilator"
 	@echo "synth floorplan place cts route final   flow stages (flow/flow.mk)"
 	@echo "signoff     every stage to GDS and views, the whole sign-off run and the project's own checks"
+	@echo "mutant-proofs   formal proofs that the mutant survivors equal the RTL"
+	@echo "repeat-check    every flow stage run again from its input database, with the same output required"
 
 # MODEL AND BENCH
 model-test:
@@ -58,6 +60,7 @@ ci: model-test signoff-ci flow-ci early
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/final.mk
+-include formal/formal.mk
 
 # LAYOUT PICTURE
 PICTURE_STAGE ?= final
@@ -82,4 +85,4 @@ floorplan-check: build/flow/place/malaita_eq.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The project's checks run whatever the verdict.
 signoff: final gds views
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) xprop scan-sim vt-share floorplan-check clock-report scan-enable-report view-check || status=1; exit $$status
+	  $(MAKE) xprop scan-sim vt-share floorplan-check clock-report scan-enable-report view-check mutant-proofs || status=1; exit $$status

@@ -77,7 +77,7 @@ gave the same scores and named the five survivors exactly:
    * - 29
      - ``eq_sample_buffer``, ``hit_next``
      - ``fetch_lanes[1]`` stuck at 0 in the lane compare
-     - equivalent (proof B)
+     - equivalent (argument B, not drawn any more)
    * - 20
      - ``eq_traceback``, ``final_two``
      - bit 3 of ``train_next - oldest_segment`` stuck at 0
@@ -87,129 +87,242 @@ gave the same scores and named the five survivors exactly:
      - ``reset || context_load`` stuck at 0 as the condition of its clear
      - equivalent (proof D)
 
-None of the five can change a port, so no test at the ports can catch them.
-An assertion on internal signals would, but the sign-off design check rejects a
-bench that refers to anything below ``dut`` (item ``bench/inside``), and the
-mutant runs use that same bench. The bench therefore stays at the ports, and
-the survivors are answered by the proofs below. Each proof argues over the
-states reachable from reset, with the design and the mutant driven by the same
-inputs.
+None of them can change a port of the block, so no test at the ports can catch
+them. An assertion on internal signals would, but the sign-off design check
+rejects a bench that refers to anything below ``dut`` (item ``bench/inside``),
+and the mutant runs use that same bench. The bench therefore stays at the
+ports, and the survivors of the current draw (3, 4, 20 and 109) are answered by
+formal proofs, run by ``make mutant-proofs``.
+
+Proof setup
+~~~~~~~~~~~
+
+Each run puts the unit as written beside a copy that carries the mutant, drives
+both from the same inputs and compares their ports. The copy is written at
+build time from ``rtl/`` by a one-line textual change (``formal/mutants.py``),
+which stops the run if its pattern does not match exactly once. The change
+touches only what the mutant touches: the condition as seen by the one register
+(3, 109), the one compare (4), or bit 3 of the subtraction where it enters the
+``final_two`` compare (20).
+
+* Yosys reads the RTL with ``read_slang`` and leaves the RTL's own assertions
+  out. The SRAM macros are their behavioural models in ``tb/macros``, and the
+  clock gates are the latch model of the ICG in ``tb/cells``.
+* ``formalff -declockgate`` turns every gated clock into a clock enable on
+  ``clk``. This is exact for the latch model, which is open while the clock is
+  low, so a gated flop loads at an edge exactly when its enable was high in the
+  cycle before. The pass must run before Yosys folds sync resets into flops,
+  because it places such a reset ahead of the new enable and the flop would then
+  clear while its clock is stopped. In a first setup with the other order, the
+  traceback run showed exactly such a clear of ``release_read``.
+* Both copies start from the same arbitrary state, since registers without reset
+  keep their power-up value, and reset is asserted in the first cycle. The
+  other inputs are free unless the assumptions below say otherwise. Ports are
+  compared from the second cycle on, after the first reset edge.
+* The proofs are k-induction in SymbiYosys (``smtbmc`` with yices). A generator
+  (``formal/relate.py``) asserts every register of the copy equal to its twin in
+  every cycle, except the few that the mutant may change, and those carry their
+  own invariants in the wrapper (``formal/*.sv``). All of them are assertions
+  of the same run, so each is proved together with the ports.
+* Every proof has a control: the same wrapper and start, without the
+  invariants and the register equalities, on a mutant of the same line that
+  changes behaviour. The target requires that the control ends with a
+  counterexample on a port assertion.
+
+Results
+~~~~~~~
+
+``make mutant-proofs`` from an empty ``build/formal``, two runs at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 27 14 6 7 7 20 12
+
+   * - Mutant
+     - Scope proved
+     - Method
+     - Depth
+     - Time
+     - Result
+     - Control
+     - Control result
+   * - 3
+     - ``eq_fir`` and ``eq_branch_metric`` connected as in the top, every
+       output of the pair (``y_last`` is internal to it)
+     - k-induction, smtbmc yices
+     - 2
+     - 149 s
+     - pass
+     - ``sum_last`` never loaded (its condition stuck at 1)
+     - fail, ``bm_last`` in step 8 (abc pdr, 40 s)
+   * - 4
+     - ``eq_sample_buffer``, every output, with ``sample_i`` and ``sample_q``
+       compared while ``sample_valid`` is 1
+     - k-induction, smtbmc yices
+     - 1
+     - 1 s
+     - pass
+     - the word compare of ``hit_next`` stuck at 1
+     - fail, ``read_next_valid`` in step 8 (abc pdr, 12 s)
+   * - 20
+     - ``eq_traceback``, every output
+     - k-induction, smtbmc yices
+     - 2
+     - 15 s
+     - pass
+     - bit 2 instead of bit 3 stuck at 0
+     - fail, ``back_go`` in step 20 (smtbmc yices, 180 s)
+   * - 109
+     - ``eq_acs``, every output
+     - k-induction, smtbmc yices
+     - 2
+     - 10 s
+     - pass
+     - ``search_valid`` never loaded (its condition stuck at 1)
+     - fail, ``word_best`` in step 5 (abc pdr, 8 s)
+
+The four survivors are equivalent to the RTL within the scope and under the
+assumptions of the table below, and the four controls fail as they must. As a
+further check, outside the target, the proof runs with their invariants and
+the control mutants in place of the survivors do not pass (4 and 20 end
+undecided, 109 fails). The whole run took 4 minutes on four cores::
+
+   OK       m3_control    expected FAIL got FAIL       40 s  abc pdr, port_bm_last differs in step 8
+   OK       m4            expected PASS got PASS        1 s  smtbmc yices, k-induction depth 1
+   OK       m4_control    expected FAIL got FAIL       12 s  abc pdr, port_read_next_valid differs in step 8
+   OK       m20           expected PASS got PASS       15 s  smtbmc yices, k-induction depth 2
+   OK       m3            expected PASS got PASS      149 s  smtbmc yices, k-induction depth 2
+   OK       m109          expected PASS got PASS       10 s  smtbmc yices, k-induction depth 2
+   OK       m109_control  expected FAIL got FAIL        8 s  abc pdr, port_word_best differs in step 5
+   OK       m20_control   expected FAIL got FAIL      180 s  smtbmc yices, port_back_go differs in step 20
+   mutant-proofs: 8 of 8 runs as expected
+
+Assumptions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Runs
+     - Assumption
+     - Reason
+   * - all
+     - reset asserted in the first cycle, the same start state in both copies
+     - power-up, registers without reset
+   * - 3
+     - one reset and one front enable for both units
+     - the top's copies of each are equal in every cycle
+   * - 4, 109
+     - ``scan_en`` held at 0
+     - functional mode. With ``scan_en`` high every clock gate is open, and
+       the RTL has no scan path, so that state has no meaning before scan
+       insertion. With ``scan_en`` free neither induction closes, while 3 and
+       20 are proved with it free
+   * - 4
+     - ``sample_write`` only while ``sample_room`` is 1
+     - the ingress, and the buffer's own assertion ``write_when_full``
+   * - 20
+     - ``write_segment`` and ``segment_last`` are modelled: both cleared by
+       reset, and a segment close raises the pointer by one and records the
+       last flag in its slot, only while ``write_segment - oldest_segment`` is
+       at most 3
+     - the survivor memory, and its assertion ``write_behind_decode``
+   * - 109
+     - ``front_en`` low from a reset edge up to and including the cycle of the
+       next context load, and ``step_valid`` low at every context load
+     - the packet sequencer (argument D below)
+
+The proofs of 4, 20 and 109 rest on these assumptions. For 109 they are
+needed, since a front enable in the cycle after a reset edge passes the
+mutant's ``search_valid`` to ``word_valid`` at once. Arguments B and C rely on
+the room rules of the ingress and the survivor memory, and we did not search
+for counterexamples at those units' ports without them. The next scope that
+needs no assumption is the top, where the ingress, the survivor room rule and
+the sequencer take part, with all three macros, and we did not attempt it. The
+assumptions are checked in the bench runs by the RTL assertions named above
+and, for 109, by the argument below, but no formal run proves them. Mutant 3
+needs no assumption, but the FIR alone is not equal, because ``y_last`` differs
+while ``y_valid`` is 0.
+
+Arguments
+~~~~~~~~~
 
 **A. FIR last bit.** Under the mutant, an edge of the FIR control clock with
 ``reset`` or ``context_load`` high loads ``sum_last`` from ``product_last``
 instead of clearing it. The same edge clears ``product_last`` and
 ``sum_valid``, so the next control edge loads 0 into ``sum_last`` in both
-designs. The difference therefore lives in ``sum_last`` for one control
-interval and in ``y_last`` for the interval after it, and in that second
-interval ``y_valid`` is 0, loaded from the cleared ``sum_valid`` (or cleared
-again by another reset or context load). The only reader of ``y_last`` is the
-branch-metric unit, which takes ``y_valid & y_last``, and that product is the
-same in both designs in every cycle.
+designs, and ``y_last`` differs for one interval beside a ``y_valid`` of 0. The
+branch-metric unit takes ``y_valid & y_last``, so its outputs are equal. The
+wrapper asserts exactly that: ``sum_last`` differs only with the product and sum
+stages empty, and ``y_last`` only while ``y_valid`` is 0.
 
-**B. Sample buffer read-ahead.** Both mutants can only turn ``hit_next`` from 1
-to 0. Mutant 4 holds it at 0, and mutant 29 compares the lane with
-``fetch_lanes`` with bit 1 cleared, which is never larger than
-``fetch_lanes``. A 0 in place of a 1 makes the buffer fetch the word that it
-already holds (the target is then ``fetch_word``) at a read whose next sample
-is written. With ``kD`` and ``kM`` the two copies of ``fetch_lanes``,
-``a = min(kD, kM)``, ``b = max(kD, kM)`` and ``r = read_pointer[1:0]``, the
-following holds in every cycle after reset:
+**B. Sample buffer read-ahead.** The mutant can only turn ``hit_next`` from 1 to
+0, which makes the buffer fetch the word that it already holds. The two copies
+then differ only in ``fetch_lanes``, the macro output register and the sample
+register. With ``a`` and ``b`` the smaller and larger of the two counts and
+``r = read_pointer[1:0]``, the wrapper asserts, from the second cycle:
 
-* ``read_pointer``, ``write_pointer``, ``occupancy``, ``fetch_word`` and every
-  register outside the fetch state are equal in the two designs.
-* When ``fetch_word`` is the word of the read pointer, ``r < a`` or ``r >= b``,
-  so ``hit_current`` and ``read_taken`` are equal.
-* The lanes below ``b`` of ``fetch_word`` are written, and each copy's macro
-  output holds the written sample in every lane below its own count.
+* ``occupancy = write_pointer - read_pointer + write_pending``, with both
+  ``occupancy`` and ``write_pointer - read_pointer`` at most 512;
+* both counts at most 4;
+* while ``fetch_word`` is the word of the read pointer, the lanes below ``b``
+  are written, ``r < a`` or ``r >= b`` (so ``hit_current`` and ``read_taken``
+  are equal), and each copy's macro output holds the stored lane for every lane
+  from ``r`` up to its own count.
 
-Reset sets both counts to 0. In a cycle without a read, both copies fetch
-exactly when ``hit_current`` is 0 and the read lane is written, and load the
-same count. In a cycle with a read, ``r < a``. If the next sample lies in the
-next word, ``hit_next`` is 0 in both and the fetches are the same. If it lies
-at lane ``r + 1 < a``, both copies hold it, and a copy that fetches again gets
-a count at least as large as before. If ``r + 1 = a < b``, the copy with the
-smaller count sees ``hit_next`` at 0 (the mutated compare is never above the
-true one), the lane is written because it lies below ``b``, and that copy
-fetches and gets a count of at least ``b``, since the write pointer only
-advances. A fetched count includes only lanes written at earlier edges, and
-the writer cannot reach a lane at or above the read pointer on its next lap,
-because ``write_pointer - read_pointer`` is at most ``occupancy``, which
-``sample_room`` holds to 512. Every read therefore loads the same sample in
-both designs.
+The run keeps one copy of the register file, read by both units, and asserts
+that both write it alike (enable, address, mask and masked data) in every cycle.
+From the same start contents two copies would then hold the same words, so the
+shared copy is exact. With two mapped copies the run did not finish in 10
+minutes.
 
-The one remaining difference is at a reset edge. The sample register loads
-the read lane through the reset term of its clock gate, and with ``r >= b``
-that lane may hold different stale data in the two copies. That register has
-no reset and falls under the rule of the specification (section Clocking and
-reset) that such registers are written before they are read. ``sample_valid``
-is cleared at that edge and is set again only by a read, which reloads the
-sample. The later registers that may take the stale value during a longer
-reset are of the same kind: the FIR copies, products and output are reloaded
-at the edge that sets their own valid bit, the partial sums are cleared by the
-context load that starts the next packet, and the LMS uses its delayed FIR
-outputs only from the eighth step of a packet. The design itself leaves
-arbitrary values in these registers at every reset, so the mutant differs only
-in which arbitrary value. Apart from that, the extra fetches change only the macro's read enable,
-address and output register.
+The sample register takes the read lane through the reset term of its clock
+gate, and with ``r >= b`` that lane may hold different stale data in the two
+copies, which is why the sample is compared only while it is valid. That
+register has no reset and falls under the rule of the specification (section
+Clocking and reset) that such registers are written before they are read.
+``sample_valid`` is cleared at that edge and is set again only by a read, which
+reloads the sample. The later registers that may take the stale value during a
+longer reset are of the same kind: the FIR copies, products and output are
+reloaded at the edge that sets their own valid bit, the partial sums are
+cleared by the context load that starts the next packet, and the LMS uses its
+delayed FIR outputs only from the eighth step of a packet. This part of the
+argument is outside the proof.
 
 **C. Final-walk position.** The mutant clears bit 3 of ``train_position =
-train_next - oldest_segment`` (4 bits, modulo 16) in the two-segment final-walk
-condition, so it equals the design in every state with ``train_position <
-8``. We show ``0 <= train_position <= write_segment - oldest_segment <= 4`` in
-every reachable state of the design.
+train_next - oldest_segment`` in the two-segment final-walk condition, so it
+equals the design while ``train_position < 8``. The wrapper asserts, from the
+second cycle, with positions taken from ``oldest_segment`` modulo 16:
 
-* ``write_segment - oldest_segment <= 4``: the survivor room rule takes every
-  word at a distance of at most 3 (the RTL asserts it as
-  ``write_behind_decode``), and only the last word of a segment raises
-  ``write_segment``.
-* Upper bound: ``train_next`` moves only to ``train_next + 1``, on a training
-  load when that segment is complete, or on a skip when ``train_next`` itself
-  is complete. Complete means a position below ``write_segment -
-  oldest_segment``, so after the move ``train_position`` is at most that
-  distance. A release moves both distances down together.
-* Lower bound: ``oldest_segment`` grows only when a decode walk releases its
-  segments. A regular walk of ``decode_next`` starts only when the training
-  walk of ``decode_next + 1`` has ended (``train_segment == next_plus``), so
-  ``train_next >= decode_next + 1`` and the release of one segment leaves
-  ``oldest_segment <= train_next``. A final walk of one segment needs
-  ``train_position > decode_position`` and one of two segments
-  ``train_position > decode_position + 1``, so again ``oldest_segment <=
-  train_next`` after the release.
+* ``decode_position <= train_position <= write_count <= 4``;
+* ``decode_position`` equals the releases still owed, the one in
+  ``release_read`` and the active walk's own ``decode_release`` (1 or 2);
+* a loaded training walk is never also held, its segment lies above
+  ``decode_next``, at most at ``train_next`` and below ``write_segment``, and
+  neither its segment nor the one before it ends a packet;
+* a virtual (final) walk is a final job.
 
-Bit 3 of ``train_position`` is therefore 0 in every reachable state, and the
-mutant never takes a different step. The argument holds for the traceback
-before and after the change that hands the training tracers to the decode
-walk, which keeps these conditions and only delays the release by one edge.
+The job parameters and the decode stages have no reset, and the first reset
+edge may load them from a start state in which the two copies take different
+steps. They are therefore asserted equal only while in use: the parameters
+while a walk is active (the start state only in a final walk, since a regular
+walk leaves it as it was) and each stage while valid (its start state only for
+a virtual step).
 
 **D. Best-state search valid bit.** Under the mutant, an ACS control edge with
 ``reset`` or ``context_load`` high loads ``search_valid`` from ``step_valid``
-instead of 0.
-
-* At a context load ``step_valid`` is already 0. The sequencer reaches LOAD
-  only from IDLE, which it enters after a reset or when ``tail_done`` rises,
-  one cycle after the packet's last word has left the ACS. Samples leave the
-  buffer only in STREAM, so no valid bit behind that word is set, and none is
-  set again before ``front_en`` rises in STREAM, after the load.
-* After a reset edge the mutant may hold a 1. ``front_en`` is then 0 until the
-  sequencer has passed READ, CAPTURE and LOAD, because ``front_go`` is 0
-  outside STREAM and DRAIN and the reset clears the enable copies and the
-  state. The only control edges before ``front_en`` rises are further reset
-  edges and the context load, where ``step_valid`` is 0, so ``search_valid``
-  is back at 0 before ``front_en`` rises.
-* While it differs, ``search_valid`` reaches ``word_valid``, which loads only
-  at control edges and is cleared at exactly the edges in question, and the
-  clock gate of ``word`` and ``word_best``, whose enable ``front_en &
-  search_valid | reset`` does not depend on it while ``front_en`` is 0.
-
-So ``word_valid``, ``word`` and ``word_best`` are equal in both designs in every
-cycle.
-
-As a cross-check, and as no part of the proofs, the invariants of C and D
-(the bounds on ``train_position``, ``step_valid`` low at every context load and
-``front_en`` low from a reset to the next context load) were asserted on
-internal signals in a separate build of the bench, kept out of the repository,
-over every run on the RTL before and after the length extension, with no
-violation.
+instead of 0. At a context load ``step_valid`` is already 0: the sequencer
+reaches LOAD only from IDLE, which it enters after a reset or when
+``tail_done`` rises, after the packet's last word has left the ACS. After a
+reset edge the mutant may hold a 1, but ``front_en`` stays 0 until the
+sequencer has passed READ, CAPTURE and LOAD, because ``front_go`` is 0 outside
+STREAM and DRAIN and the reset clears the enable copies and the state. The only
+control edges before ``front_en`` rises are further reset edges and the context
+load, where ``step_valid`` is 0, so ``search_valid`` is back at 0 first. These
+two facts are the assumptions of run 109, and the wrapper asserts that
+``step_valid`` stays 0 from a reset edge to the next context load and that
+``search_valid`` differs only in that interval, with the design's at 0.
 
 Length extension
 ----------------

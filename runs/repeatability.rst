@@ -1,0 +1,77 @@
+Layout repeatability
+====================
+
+A rebuild from committed files must give the signed-off layout, or an ECO on a
+rebuilt database is not the ECO that was signed off. Two runs of the flow at
+``69d0610`` had come out differently (setup +43.1 and +43.9 ps, FF hold +8.1 and
++6.7 ps, two ECO hold buffers against one), and the difference was first put
+down to detailed routing.
+
+First stage that differs
+------------------------
+
+Each stage's signature holds the SHA-256 of its scripts and input database and
+every setting it reads, so two builds whose signatures agree ran a stage on the
+same input. We compared the stage databases of two earlier builds of the same
+scripts, the release build of ``649f7a9`` and a build of ``595e4e5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Signatures
+     - Output databases
+   * - synthesis to detailed placement
+     - equal
+     - equal (placed database ``86ba914c...``)
+   * - clock tree
+     - equal
+     - differ (``5a695501...`` and ``49324a78...``)
+   * - global route onwards
+     - differ (their inputs differ)
+     - differ
+
+The two clock-tree logs are equal line for line, timing figures included. The
+DEF of the two databases differs in two lines only, the orientation of two
+balance buffers that the clock-tree stage stacks at one clock gate's position::
+
+   649f7a9:  - clkbuf_balance_23 BUFx12f_ASAP7_75t_L + PLACED ( 46008 41310 ) FS ;
+             - clkbuf_balance_24 BUFx12f_ASAP7_75t_L + PLACED ( 46008 41040 ) FN ;
+   595e4e5:  - clkbuf_balance_23 BUFx12f_ASAP7_75t_L + PLACED ( 46008 41310 ) S ;
+             - clkbuf_balance_24 BUFx12f_ASAP7_75t_L + PLACED ( 46008 41040 ) N ;
+
+Legalization gives a cell the orientation of its row (N or FS). Only
+``optimize_mirroring`` gives S or FN, and here it flipped buffer 24 in one run
+and buffer 23 in the other. The two buffers are chained, so flipping either one
+gains the same wirelength and flipping the second after the first gains
+nothing. Which one is flipped depends on which is visited first.
+``optimize_mirroring`` (OpenROAD, detailed placement, ``OptMirror.cpp``)
+collects its nets from a hash table keyed by the nets' memory addresses and
+sorts them by wirelength, so nets of equal length are visited in an order that
+can change from run to run. The flip moves the clock pins of one branch by a
+cell width, so the tree's routes, the extracted clock arrivals and every later
+stage follow it.
+
+Fix
+---
+
+``optimize_mirroring`` is left out of the placement and clock-tree stages. It
+had shortened the wirelength by 1.4% at placement and 1.6% after the tree,
+with 22,105 and 23,662 cells flipped. The release run of 1.0.1 is the first run without it.
+
+Two runs of each stage
+----------------------
+
+``make repeat-check`` runs each stage again from the input database of the
+build, at the same eight threads, and compares the DEF of the two outputs by
+SHA-256 (``make repeat-<stage>`` for one stage). It fails when they differ, as
+it did on a build whose taps database had been swapped for the grid database::
+
+   repeat_stage: taps FAIL, the second run differs (aab5cfb0... against 59bde505...)
+
+Before the fix, each stage from global placement to the final stage was run a
+second time from the 1.0 release build's input databases, with eight threads,
+while other runs loaded the machine. Every output database was byte-equal to
+the release build's, and global placement was also equal when held to four
+cores (``taskset -c 0-3``). The tie above is rare: of the four clock-tree runs
+on that placement that we have, one flipped the other buffer.

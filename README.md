@@ -21,8 +21,7 @@ with their pins facing west).
 Version 1.0 is signed off. The figures come from its release run, `make
 signoff` in a clean clone of commit `649f7a9` with an empty `build/`
 (`runs/release_1_0.rst`), which ended SIGNOFF PASS with `signoff/pending`
-empty, and from the project's own checks on the same database. The tag `v1.0`
-adds only the run's records to that commit.
+empty, and from the project's own checks on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -84,6 +83,15 @@ OCV derates and a 2 ps guard band. The view check finds them 1.1 to 3.2 ps more
 pessimistic than flat timing at every port and corner. The GDS has no metal
 fill, since the kit gives no density rule or fill pattern, and the SRAMs are
 empty cells in it.
+
+## Releases
+
+| Version | Commit | Run record |
+|---|---|---|
+| 1.0 | `649f7a9` (records at `a0f470c`) | `runs/release_1_0.rst` |
+
+No release is tagged in the repository. A release is named by the commit that
+its release run checked out.
 
 ## RTL freeze
 
