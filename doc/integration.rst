@@ -5,7 +5,7 @@ Malaita-EQ is delivered as a hardened block for flat placement in the baseband
 of the handset chip. It runs on one clock, ``clk``, at 900 MHz, takes despread
 samples on its west edge and gives LLRs on its east edge. These notes give what
 the top level must connect, meet and allow for. Figures come from the release
-run of version 1.0 at commit ``649f7a9`` (``runs/release_1_0.rst``), its
+run of version 1.0.1 at commit ``d06393a`` (``runs/release_1_0_1.rst``), its
 database and its views as built by ``make views`` and read by ``make
 view-check``.
 
@@ -110,7 +110,7 @@ SPEF, with the same port budgets, at three sets of slews and loads:
      - Hold slack, model minus flat (ps)
    * - SS
      - -3.2 to -1.8
-     - -2.3 to -1.1
+     - -2.2 to -1.1
    * - FF
      - -2.6 to -1.6
      - -2.4 to -1.4
@@ -167,10 +167,12 @@ Supplies
 
 The top connects VDD and VSS to the block's M9 straps, at least once per strap
 and preferably with its own M9 or higher mesh lying on them. The block's own
-static drop is 1.89% of the supply (13.2 mV) with 3 mW for each SRAM and the
-straps held at the supply, which leaves 1.1% of the 3% budget to the grid and
-bumps above the block. The block draws 46.7 mW in the sustained workload, 35.7
-mW of it in the SRAMs.
+static drop is 2.68% of the supply (18.7 mV, on VSS) with 3 mW for each SRAM and
+the straps held at the supply, which leaves 0.3% of the 3% budget to the grid
+and bumps above the block. The worst node lies at the SRAM clock buffers of the
+survivor banks (x 133.1 um, y 135.5 um), so the top's straps should reach the
+block's north-east corner. The block draws 46.9 mW in the sustained workload,
+35.7 mW of it in the SRAMs.
 
 Clock
 -----
@@ -194,73 +196,73 @@ the block's derates.
      - FF late max
    * - every register and SRAM
      - 7,146
-     - 238.4
-     - 306.1
-     - 329.5
-     - 145.3
-     - 186.4
-     - 208.1
+     - 239.8
+     - 307.0
+     - 329.4
+     - 144.7
+     - 187.2
+     - 211.3
    * - registers of ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
      - 19
-     - 275.2
-     - 320.3
-     - 320.7
-     - 174.5
-     - 201.7
-     - 202.1
+     - 269.2
+     - 314.2
+     - 314.7
+     - 172.4
+     - 200.0
+     - 200.4
    * - register of ``din_ready``
      - 1
-     - 263.2
-     - 308.7
-     - 308.7
-     - 175.1
-     - 203.8
-     - 203.8
+     - 266.2
+     - 310.5
+     - 310.5
+     - 172.1
+     - 199.2
+     - 199.2
    * - registers of ``dout_valid``, ``dout_llr``
      - 6
-     - 258.9
-     - 303.3
-     - 305.5
-     - 169.8
-     - 197.3
-     - 197.4
+     - 266.6
+     - 310.3
+     - 312.8
+     - 171.6
+     - 199.3
+     - 199.7
    * - register of ``dout_ready``
      - 1
-     - 258.9
-     - 302.7
-     - 302.7
-     - 169.8
-     - 197.2
-     - 197.2
+     - 266.7
+     - 309.5
+     - 309.5
+     - 171.6
+     - 198.0
+     - 198.0
    * - first register of ``rst_n``
      - 1
-     - 256.5
-     - 298.2
-     - 298.2
-     - 160.3
-     - 184.8
-     - 184.8
+     - 257.4
+     - 297.2
+     - 297.2
+     - 161.5
+     - 185.2
+     - 185.2
    * - first flops of the scan chains
      - 16
-     - 246.3
-     - 309.0
-     - 318.7
-     - 153.3
-     - 190.2
-     - 202.3
+     - 247.7
+     - 311.6
+     - 319.1
+     - 156.2
+     - 192.5
+     - 204.0
    * - last flops of the scan chains
      - 16
-     - 248.9
-     - 308.1
-     - 319.2
-     - 153.7
-     - 189.5
-     - 203.8
+     - 254.5
+     - 313.0
+     - 321.1
+     - 156.5
+     - 193.2
+     - 208.9
 
 All times are in ps. A top tree should deliver ``clk`` to the pin about
-306 ps (SS) or 186 ps (FF) ahead of its own registers' clock to balance the
-block's mean arrival. Within the block the port registers sit within 15 ps of
-the mean, so one latency serves every interface. Sign-off measures 45.6 ps of
+307 ps (SS) or 187 ps (FF) ahead of its own registers' clock to balance the
+block's mean arrival. Within the block the port registers sit within 10 ps of
+the mean, so one latency serves every interface. Sign-off measures 44.2 ps of
 skew over the block's registers.
 
 Port budgets
@@ -268,7 +270,7 @@ Port budgets
 
 The block was closed to the budgets below. They count from the block's mean
 register clock arrival, which the delivered SDC stands in for with one
-register's clock pin (305.4 ps late and 257.7 ps early at SS, 187.3 and 160.7
+register's clock pin (306.2 ps late and 258.8 ps early at SS, 186.5 and 160.2
 ps at FF). The top must meet the other side of each budget. An input delay is
 the latest time after the clock edge at which the top's data may arrive at the
 pin, and an output delay is the time that the top's path from the pin to its
@@ -301,8 +303,8 @@ capturing register takes, its setup included.
 
 Every input is registered before any logic and every output leaves a flop.
 The clock uncertainty (30 ps setup, 8 ps hold) is the block's own, and the top
-applies its own on its side. Hold at the block's ports had at least 15.1 ps of
-slack at SS and 10.3 ps at FF in the view check's flat timing.
+applies its own on its side. Hold at the block's ports had at least 9.3 ps of
+slack at SS and 3.1 ps at FF (``scan_in[9]``) in the view check's flat timing.
 
 Decoder stop rule
 -----------------
@@ -412,11 +414,11 @@ shift mode and ``make scan-enable-report``:
    * - Buffers in the tree
      - 574
    * - Worst slew at a sink, worst fanout of a tree net
-     - 98.4 ps, 18
+     - 94.1 ps, 18
    * - Setup slack of paths from ``scan_en`` (SS, FF)
-     - +4,154 ps, +4,975 ps
+     - +4,149.5 ps, +4,971.8 ps
    * - Hold slack of paths from ``scan_en`` (SS, FF)
-     - +61.5 ps, +20.5 ps
+     - +60.8 ps, +19.6 ps
 
 Known limits
 ------------
@@ -431,7 +433,7 @@ Known limits
   with low wire RC at FF (scan hops between neighbouring flops, SRAM pin nets)
   and clock skew under wire variation are not checked. The 30 ps setup and
   8 ps hold uncertainty and the remaining slack are the only cover for them.
-* Hold inside the block is at least 8.1 ps at FF. Flat timing at a top level
+* Hold inside the block is at least 6.4 ps at FF. Flat timing at a top level
   has read 4 to 6 ps worse than a block alone on this kit.
 * The GDS has no metal fill. The kit's rule deck has no density rule and the
   platform gives no fill pattern. The SRAMs are empty cells in the GDS, since

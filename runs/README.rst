@@ -138,6 +138,16 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,848 (67,420 cells)
      - ``release_1_0.rst``
+   * - release 1.0.1, clean clone, ``make signoff``
+     - ``d06393a``
+     - final and views, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 8,857 (67,343 cells)
+     - ``release_1_0_1.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -147,4 +157,5 @@ stalled at -12.2 ps on the scan-enable pins. Mutant and coverage
 runs are in ``mutants.rst``. The changes that led to the third sign-off run are
 recorded in ``power_grid.rst``, ``clock_balance.rst``, ``route_eco.rst``,
 ``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``. The views of
-the release and their check are in ``views_check.rst``.
+the release and their check are in ``views_check.rst``, and the repeatability of
+the layout in ``repeatability.rst``.

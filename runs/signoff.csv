@@ -5,15 +5,15 @@ malaita_eq,bench_peak_beats_per_cycle,0.962
 malaita_eq,bench_peak_llrs_per_cycle,0.914
 malaita_eq,bench_peak_msps,900.1
 malaita_eq,bench_sustained_msps,298.2
-malaita_eq,cell_area_um2,8848.21
+malaita_eq,cell_area_um2,8857.35
 malaita_eq,core_area_um2,23835.6
 malaita_eq,die_area_um2,25565.2
 malaita_eq,excepted_endpoints,0
-malaita_eq,exceptions,2
-malaita_eq,hold_slack_ns,0.008144
+malaita_eq,exceptions,1
+malaita_eq,hold_slack_ns,0.006427
 malaita_eq,period_ns,1.111
-malaita_eq,power_mw,46.7255
-malaita_eq,setup_slack_ns,0.043132
+malaita_eq,power_mw,46.9075
+malaita_eq,setup_slack_ns,0.048119
 malaita_eq,synth_cells,64417
-malaita_eq,timed_endpoints,30166
-malaita_eq,wire_length_um,319943
+malaita_eq,timed_endpoints,37383
+malaita_eq,wire_length_um,319311

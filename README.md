@@ -11,55 +11,63 @@ cells (7,139 scan flops). Inside a packet it decides one symbol every cycle,
 <img src="doc/images/malaita_eq_final.png" alt="Routed design, cells coloured by unit" width="450">
 
 Released layout (`make picture`, from the final database of the release run
-at `649f7a9`): FIR red, branch metrics orange, ACS dark green, LMS light green,
+at `d06393a`): FIR red, branch metrics orange, ACS dark green, LMS light green,
 traceback lilac, egress brown, ingress and sample buffer blue, macros grey
 (context SRAM north-west, sample buffer south-west, survivor banks north-east
 with their pins facing west).
 
 ## Targets
 
-Version 1.0 is signed off. The figures come from its release run, `make
-signoff` in a clean clone of commit `649f7a9` with an empty `build/`
-(`runs/release_1_0.rst`), which ended SIGNOFF PASS with `signoff/pending`
-empty, and from the project's own checks on the same database.
+Version 1.0.1 is signed off. The figures come from its release run, `make
+signoff` in a clean clone of commit `d06393a` with an empty `build/`
+(`runs/release_1_0_1.rst`), which ended SIGNOFF PASS with the list of open
+items (`tb/pending`) empty, and from the project's own checks on the same
+database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +43.1 ps, TNS 0, extracted, both modes | sign-off `slack` |
-| Hold | 8 ps uncertainty, at SS and FF | +8.1 ps (FF), +14.1 ps (SS) | sign-off `slack` |
+| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +48.1 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +6.4 ps (FF), +18.6 ps (SS) | sign-off `slack` |
 | Despreader port | input 445 ps, `din_ready` output 445 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
-| Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 19.1 ps | sign-off `slack`, `clocks` |
+| Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 24.7 ps | sign-off `slack`, `clocks` |
 | Reset | input 555 ps | met | sign-off `slack` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +4,149.5 ps (SS), hold +19.6 ps (FF), 7,217 sinks, worst slew 94.1 ps | sign-off `slack`, `make scan-enable-report` |
 | Peak rate | one symbol per enabled cycle, 900 Msym/s | 900.1 Msym/s over 3,000 cycles inside a 5,000-symbol packet | bench run `long_packet`, sign-off `goals` |
 | Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 298.2 Msym/s | bench run `workload` |
 | Stop bound | at most 4 LLRs after `dout_ready` falls | 2 | bench, every run |
 | Die area | at most 25,566 um2 | 25,565 um2, die 182.304 x 140.234 um fixed in the floorplan stage | sign-off `placement`, `goals` |
 | Utilization | 54% at 1.3:1 when the outline was fixed | 54.54% at the floorplan, 56.9% after routing | `scripts/check_floorplan.py`, sign-off `placement` |
-| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 30.8%, RVT 69.2% of 67,420 cells) | `scripts/vt_share.py` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 31.0%, RVT 69.0% of 67,343 cells) | `scripts/vt_share.py` |
 | Signal routing | M1 to M7, grid on M8 and M9 | M2 to M7, nothing on M8 or M9, no router violation | sign-off `routing` |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 1.89% (13.2 mV) | sign-off `ir` |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.68% (18.7 mV, VSS) | sign-off `ir` |
 | Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz | `scripts/scan_shift.py` on the final database |
-| DRC | no class of marker beyond a stock block's | none judged (15,491 markers in 12 stock classes) | sign-off `drc` |
+| DRC | no class of marker beyond a stock block's | none judged (15,557 markers in 13 stock classes) | sign-off `drc` |
 | LVS | clean | clean (metal traced to the cell pins, the kit has no LVS deck) | sign-off `lvs` |
-| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; models 1.1 to 3.2 ps more pessimistic than flat timing | `make view-check` |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; models 1.1 to 3.2 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check` |
 
-Clock skew at the registers is 45.6 ps by sign-off and 50.6 ps at SS by
-`make clock-report`. Power is 46.7 mW on the workload, 35.7 mW of it in the
+Clock skew at the registers is 44.2 ps by sign-off and 49.9 ps at SS by
+`make clock-report`. Power is 46.9 mW on the workload, 35.7 mW of it in the
 macros. Figures that touch the SRAMs are estimates, because their timing and
 power views are typical only, and both corners use one set of extraction rules
 (`doc/integration.rst`).
 
 ## Status
 
-The block is signed off and released as version 1.0. What stays open:
+The block is signed off and released as version 1.0.1. A rebuild from the
+committed files gives the same layout: `make repeat-check` runs every stage a
+second time from its input database and requires the same output
+(`runs/repeatability.rst`). What stays open:
 
 * A train of 1,000-symbol packets leaves at 0.914 LLRs a cycle, since each
   packet adds about 90 cycles that do not overlap the next (specification,
   section Throughput).
-* The four mutant survivors rest on written proofs, not machine-checked ones
-  (`runs/mutants.rst`).
-* The clock report's 50.6 ps skew at SS is 0.6 ps above the 50 ps aim of the
-  clock balancing work. Sign-off reads 45.6 ps.
+* The mutant survivors are proved equal to the RTL at their units' ports by
+  `make mutant-proofs`, three of them under input assumptions that the bench
+  asserts but no proof covers (`runs/mutants.rst`).
+* FF hold is 6.4 ps inside the block and 3.1 ps at `scan_in[9]` in flat timing,
+  so a top level should expect some hold repair on the scan inputs.
+* The IR drop hot spot (2.68%) sits at the SRAM clock buffers of the survivor
+  banks.
 * DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
   deck, and its SRAMs are abstracts with typical views only.
 
@@ -89,6 +97,7 @@ empty cells in it.
 | Version | Commit | Run record |
 |---|---|---|
 | 1.0 | `649f7a9` (records at `a0f470c`) | `runs/release_1_0.rst` |
+| 1.0.1 | `d06393a` | `runs/release_1_0_1.rst` |
 
 No release is tagged in the repository. A release is named by the commit that
 its release run checked out.
