@@ -75,3 +75,30 @@ while other runs loaded the machine. Every output database was byte-equal to
 the release build's, and global placement was also equal when held to four
 cores (``taskset -c 0-3``). The tie above is rare: of the four clock-tree runs
 on that placement that we have, one flipped the other buffer.
+
+After the fix, ``make repeat-check`` ran with ``make -j2`` (two stages side by side, eight threads each) on the
+release build of 1.0.1 (commit ``d06393a``). It ended with exit status 0 after 943 s: all 14 stages, synthesis to
+the final stage, gave the same output as the release build. The synthesized netlist's SHA-256 and the written DEF's
+for the stages that the later ones read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Both runs
+   * - synthesis (netlist)
+     - ``3ea901d6...``
+   * - global placement
+     - ``674f86b3...``
+   * - detailed placement
+     - ``01708d43...``
+   * - clock tree
+     - ``b8143ce2...``
+   * - global route
+     - ``5e7cdd1a...``
+   * - detailed route, ECO and final
+     - ``7d98ca6a...`` (the ECO found no hold miss below its 6 ps margin and changed nothing)
+
+A whole rebuild from a clean clone of ``555063e``, the commit before the fix, also gave the 1.0 release build's
+database at every stage; there the tie above went the same way as in the release run. Repeat runs show only that
+the tools repeat at eight threads on this machine; a run at another thread count is a different run.
