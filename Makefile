@@ -2,7 +2,15 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
-CONFIG := signoff/malaita_eq.toml
+
+# SPEED GRADE
+# GRADE=1g builds and signs off the 1 GHz grade from the same RTL and floorplan, in build folders of its own
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+NAME := malaita_eq$(GRADE_SUFFIX)
+CONFIG := signoff/$(NAME).toml
+DESIGN := design$(GRADE_SUFFIX).json
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
 THREADS ?= 8
 
 # The flow's make files reuse FLOW_HOME for their own scripts, so sign-off gets the platform's value back
@@ -16,7 +24,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 SIM_MODELS := tb/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: help ci model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
+.PHONY: help ci grade-ci model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
 
 help:
 	@echo "ci          what CI runs: checks, bench, mutants, flow to placement, early sign-off"
@@ -42,7 +50,7 @@ build/tb/Vmalaita_eq_tb: $(RTL) $(wildcard tb/*.sv) $(SIM_MODELS)
 
 bench: build/tb/Vmalaita_eq_tb
 	@for run in $(BENCH_RUNS); do \
-	  echo "== $$run"; build/tb/Vmalaita_eq_tb +test=$$run +period_ns=1.111 | grep -E "^(BENCH|FIGURE)" | tail -4; \
+	  echo "== $$run"; build/tb/Vmalaita_eq_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) | grep -E "^(BENCH|FIGURE)" | tail -4; \
 	done
 
 lint:
@@ -50,12 +58,19 @@ lint:
 
 # SIGN-OFF
 signoff-ci:
-	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci$(GRADE_SUFFIX)
 
-early: build/flow/place/malaita_eq.odb
-	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early build/flow/place/malaita_eq.odb --out build/signoff/early
+early: $(FLOW_BUILD)/place/malaita_eq.odb
+	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $< --out build/signoff/early$(GRADE_SUFFIX)
 
-ci: model-test signoff-ci flow-ci early
+# The 1 GHz grade's configuration, lock, design file and bench, and that its constraints differ from the 900 MHz
+# grade's in the period and port budgets only
+grade-ci:
+	$(PYTHON) scripts/check_grades.py --base-sdc constraints/malaita_eq.func.sdc --grade-sdc constraints/malaita_eq_1g.func.sdc \
+	  --base-design design.json --grade-design design_1g.json
+	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
+
+ci: model-test signoff-ci grade-ci flow-ci early
 
 -include flow/flow.mk
 -include flow/route.mk
@@ -64,22 +79,22 @@ ci: model-test signoff-ci flow-ci early
 
 # LAYOUT PICTURE
 PICTURE_STAGE ?= final
-picture: build/flow/$(PICTURE_STAGE)/malaita_eq.odb scripts/layout_boxes.py scripts/layout_picture.py
-	mkdir -p build/picture
-	openroad -python -exit scripts/layout_boxes.py $< build/picture/boxes.txt > build/picture/boxes.log 2>&1
-	klayout -zz -rd boxes=build/picture/boxes.txt -rd picture=doc/images/malaita_eq_$(PICTURE_STAGE).png -r scripts/layout_picture.py
+picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/malaita_eq.odb scripts/layout_boxes.py scripts/layout_picture.py
+	mkdir -p build/picture$(GRADE_SUFFIX)
+	openroad -python -exit scripts/layout_boxes.py $< build/picture$(GRADE_SUFFIX)/boxes.txt > build/picture$(GRADE_SUFFIX)/boxes.log 2>&1
+	klayout -zz -rd boxes=build/picture$(GRADE_SUFFIX)/boxes.txt -rd picture=doc/images/$(NAME)_$(PICTURE_STAGE).png -r scripts/layout_picture.py
 
 xprop:
-	scripts/xprop_check.sh build/xprop
+	scripts/xprop_check.sh build/xprop$(GRADE_SUFFIX)
 
-scan-sim: build/flow/final/malaita_eq.odb
-	$(PYTHON) scripts/scan_shift.py --odb $< --out build/scan_shift
+scan-sim: $(FLOW_BUILD)/final/malaita_eq.odb
+	$(PYTHON) scripts/scan_shift.py --odb $< --out build/scan_shift$(GRADE_SUFFIX)
 
-vt-share: build/flow/final/malaita_eq.v
+vt-share: $(FLOW_BUILD)/final/malaita_eq.v
 	$(PYTHON) scripts/vt_share.py $<
 
-floorplan-check: build/flow/place/malaita_eq.odb
-	openroad -python -exit scripts/check_floorplan.py --floorplan build/flow/scan/malaita_eq.odb --placed $<
+floorplan-check: $(FLOW_BUILD)/place/malaita_eq.odb
+	openroad -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan/malaita_eq.odb --placed $<
 
 # The whole sign-off: every stage to GDS and the views, the command, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The project's checks run whatever the verdict.

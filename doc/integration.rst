@@ -420,6 +420,61 @@ shift mode and ``make scan-enable-report``:
    * - Hold slack of paths from ``scan_en`` (SS, FF)
      - +60.8 ps, +19.6 ps
 
+1 GHz grade
+-----------
+
+The 1 GHz grade, ``malaita_eq_1g``, is the same RTL in the same outline with
+the same pins, so it drops into the same place on the chip. ``make GRADE=1g``
+builds it into ``build/flow_1g`` with the constraints
+``malaita_eq_1g.func.sdc``, which differ from the 900 MHz grade's in the period
+and the port budgets only. Floorplan, pin and macro placement, power grid and
+flow settings are the same, and the flow met timing without SLVT cells.
+``make GRADE=1g view-check`` requires its LEF to equal the 900 MHz grade's byte
+for byte, so one abstract serves both grades. Its timing models carry the
+library names ``malaita_eq_1g_SS_max`` and so on, with the cell still named
+``malaita_eq``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` in func mode, at SS
+     - 1111 ps
+     - 1000 ps
+   * - Despreader port, input and ``din_ready`` output delay
+     - 445 ps
+     - 400 ps
+   * - Decoder port, ``dout_valid``, ``dout_llr`` and ``dout_ready``
+     - 720 ps
+     - 650 ps
+   * - ``rst_n`` input delay
+     - 555 ps
+     - 500 ps
+   * - Shift mode
+     - 10 ns, 4,000 ps budgets
+     - 10 ns, 4,000 ps budgets
+   * - Budget reference, late and early at SS, FF (ps)
+     - 306.2 and 258.8, 186.5 and 160.2
+     - 325.1 and 276.5, 197.7 and 170.7
+   * - Mean register clock arrival, SS and FF (ps)
+     - 307.0, 187.2
+     - 326.6, 198.9
+   * - Least port hold slack in flat timing, SS and FF (ps)
+     - 9.3, 3.1
+     - 3.7, 8.3
+   * - Static IR drop, with full SRAM load at the grade's clock
+     - 2.68% (3 mW an SRAM)
+     - 2.10% (3.34 mW an SRAM)
+   * - Power on the workload, leakage
+     - 46.9 mW, 0.81 mW
+     - 51.7 mW, 0.81 mW
+
+The top must meet the 1 GHz grade's budgets from its own mean clock arrival,
+which sits about 20 ps later than the 900 MHz grade's at SS, because the
+trees of the two layouts differ.
+
 Known limits
 ------------
 

@@ -13,7 +13,7 @@ define final_session
 	@cat $(2)/logs/$(1).time
 endef
 
-.PHONY: final gds views view-check clock-report scan-enable-report
+.PHONY: final gds views view-check clock-report scan-enable-report endpoint-classes
 
 # FINAL STAGE
 FLOW_FINAL_FILES := $(addprefix $(FLOW_FINAL)/$(FLOW_TOP),.odb .def .v .rpt)
@@ -62,7 +62,7 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%_min.lib $(FLOW_V
     $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SDC)
 	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$*)
 	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.arcs \
-	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --corner $* --out $(FLOW_VIEWS) \
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --corner $* --out $(FLOW_VIEWS) \
 	  --guard $(FLOW_VIEW_GUARD_PS)
 
 $(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) constraints/malaita_eq.%.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
@@ -84,8 +84,13 @@ $(FLOW_VIEW_CHECK)/flat_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/cor
     $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).func.sdc
 	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_CORNER=$*)
 
+# A second grade must drop into the same place on the chip, so its abstract must equal the 900 MHz grade's
+FLOW_BASE_LEF := build/flow/views/$(FLOW_TOP).lef
+
 view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt)
 	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP)
+	$(if $(GRADE),test -f $(FLOW_BASE_LEF) || { echo "view-check: $(FLOW_BASE_LEF) is missing and make views must run first"; exit 1; })
+	$(if $(GRADE),cmp $(FLOW_BASE_LEF) $(FLOW_VIEWS)/$(FLOW_TOP).lef && echo "view-check: the abstract equals the 900 MHz grade's")
 	env VIEWS_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }
 	@grep '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log
@@ -126,3 +131,10 @@ $(FLOW_REPEAT_TARGETS): repeat-%: scripts/repeat_stage.sh scripts/def_digest.tcl
 	@scripts/repeat_stage.sh $(subst :, ,$(filter $*:%,$(FLOW_REPEAT_STAGES)))
 
 repeat-check: $(FLOW_REPEAT_TARGETS)
+
+# ENDPOINT CLASSES
+# The failing setup endpoints at SS by class, on global routes of the clock tree database, as the global route stage
+# sees them before its repair
+endpoint-classes: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb scripts/endpoint_classes.tcl
+	$(call final_session,endpoint_classes,$(FLOW_BUILD)/cts,scripts/endpoint_classes.tcl,CLASS_DB=$<)
+	@grep -E '^(failing|class)' $(FLOW_BUILD)/cts/logs/endpoint_classes.log

@@ -1,16 +1,16 @@
 # FLOW SETTINGS
 FLOW_HOME := flow
-FLOW_BUILD := build/flow
+FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 FLOW_TOP := malaita_eq
 FLOW_THREADS := 8
 FLOW_PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_SDC := constraints/malaita_eq.func.sdc
+FLOW_SDC := constraints/$(NAME).func.sdc
 FLOW_SHIFT_SDC := constraints/malaita_eq.shift.sdc
 FLOW_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
 
 # synthesis
-FLOW_PERIOD_PS := 1111
+FLOW_PERIOD_PS := $(if $(GRADE),1000,1111)
 FLOW_SYNTH_VT := LVT RVT
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_PORT_DRIVER := BUFx2_ASAP7_75t_R
@@ -149,9 +149,11 @@ $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/inputs.sha256
 	$(call flow_openroad,place,detail_place.tcl)
 
 # PLACED TIMING
-$(FLOW_BUILD)/place/timing_%.rpt: $(FLOW_HOME)/report_place.tcl $(FLOW_COMMON) constraints/malaita_eq.%.sdc $(FLOW_BUILD)/place/$(FLOW_TOP).odb
+$(FLOW_BUILD)/place/timing_func.rpt: FLOW_MODE_FILE := $(FLOW_SDC)
+$(FLOW_BUILD)/place/timing_shift.rpt: FLOW_MODE_FILE := $(FLOW_SHIFT_SDC)
+$(FLOW_BUILD)/place/timing_%.rpt: $(FLOW_HOME)/report_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 	@mkdir -p $(FLOW_LOGS)
-	$(call FLOW_TIMED,report_$*) env FLOW_MODE=$* FLOW_MODE_SDC=constraints/malaita_eq.$*.sdc \
+	$(call FLOW_TIMED,report_$*) env FLOW_MODE=$* FLOW_MODE_SDC=$(FLOW_MODE_FILE) \
 	  $(FLOW_OPENROAD) $(FLOW_HOME)/report_place.tcl > $(FLOW_LOGS)/report_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/report_$*.log; exit 1; }
 
 place: $(FLOW_BUILD)/place/timing_func.rpt $(FLOW_BUILD)/place/timing_shift.rpt

@@ -6,4 +6,4 @@ FORMAL_TIMEOUT ?= 600
 .PHONY: mutant-proofs
 
 mutant-proofs:
-	$(PYTHON) formal/prove.py --out build/formal --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)
+	$(PYTHON) formal/prove.py --out build/formal$(GRADE_SUFFIX) --jobs $(FORMAL_JOBS) --timeout $(FORMAL_TIMEOUT)

@@ -1,0 +1,37 @@
+# Shared by both speed grades. Each grade's configuration gives the variables.
+[files]
+synth = "$flow/synth/malaita_eq.v"
+odb = "$final/malaita_eq.odb"
+gds = "$final/malaita_eq.gds"
+
+[[mode]]
+name = "func"
+sdc = ["$func_sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/malaita_eq.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Scan is stitched after synthesis, so the chains exist only in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["dout_llr[0]"]
+reason = "an LLR is always the odd number +-(4r+3), so its lowest bit is 1 by the specification"

@@ -125,6 +125,10 @@ make -j 3 ci
 This runs the model tests, `signoff run signoff/malaita_eq.toml --only
 lock,design,bench,mutants,coverage`, the flow through detailed placement with
 its checks (`flow-ci`), and `signoff run --early` on the same placed database.
+For the 1 GHz grade it runs `signoff run signoff/malaita_eq_1g.toml --only
+lock,design,bench` and `scripts/check_grades.py`, which requires the grade's
+constraints and design file to differ from the 900 MHz grade's in the period
+and port budgets only (`make grade-ci`). The 1 GHz flow is not run in CI.
 The sign-off checks run on 6 cores beside the flow's 8, each sign-off run in a
 folder of its own. In a clean clone with an empty `HOME` the whole run took 9
 minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, and 6
@@ -138,9 +142,9 @@ minutes 56 seconds at `a74081c` (`runs/ci_time.rst`). `.ci/run` installs what it
 | `model/` | the bit-exact reference model and its tests |
 | `tb/` | the testbench, SRAM and clock-gate simulation models, the scan and four-state benches, and the list of open items (`tb/pending`) |
 | `tests/` | the case generator and the generated cases |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` mode of each grade and the `shift` mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations and the locked limits |
+| `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and run records |
