@@ -7,12 +7,26 @@ read_flow_constraints
 source $::env(FLOW_HOME)/scan_enable_view.tcl
 
 # PARASITICS
-# A placed or clock-tree database is timed on global routes, as the global route stage times it before repair
-foreach {layer adjustment} $::env(FLOW_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
+# A placed or clock-tree database is timed on global routes, as the global route stage times it before repair. A
+# routed database is timed on its extracted SPEF (CLASS_SPEF), read for both corners.
+if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(CLASS_SPEF)
+  }
+  puts "parasitics read from $::env(CLASS_SPEF)"
+} else {
+  foreach {layer adjustment} $::env(FLOW_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route
+  estimate_parasitics -global_routing
+  puts "parasitics estimated from global routes"
 }
-global_route
-estimate_parasitics -global_routing
+
+# ENDPOINTS
+# CLASS_SLACK_MAX 0 takes the failing endpoints only; a large value takes every endpoint, for the worst slack of
+# each class after repair
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] ? $::env(CLASS_SLACK_MAX) : 0}]
 
 # CLASSES
 # First match wins: the endpoint's pin or cell, then the startpoint's
@@ -39,7 +53,7 @@ proc matches {name patterns} {
 }
 
 foreach corner {ss} {
-  set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
   set counts {}
   set worst {}
   foreach path $paths {
@@ -60,7 +74,7 @@ foreach corner {ss} {
       dict set worst $class [list $slack $start $end]
     }
   }
-  puts "failing endpoints at $corner: [llength $paths], setup WNS [format %.1f [sta::worst_slack -max -corner $corner]] ps, TNS [format %.1f [sta::total_negative_slack -max -corner $corner]] ps"
+  puts "failing endpoints at $corner (slack below $slack_max ps): [llength $paths], setup WNS [format %.1f [sta::worst_slack -max -corner $corner]] ps, TNS [format %.1f [sta::total_negative_slack -max -corner $corner]] ps"
   foreach {name rule} $classes {
     if {[dict exists $counts $name]} {
       lassign [dict get $worst $name] slack start end
