@@ -142,4 +142,4 @@ CLASS_SLACK_MAX ?= 0
 CLASS_SPEF := $(if $(filter final,$(CLASS_STAGE)),$(FLOW_FINAL)/$(FLOW_TOP).spef)
 endpoint-classes: scripts/endpoint_classes.tcl
 	$(call final_session,endpoint_classes_$(CLASS_STAGE),$(FLOW_BUILD)/$(CLASS_STAGE),scripts/endpoint_classes.tcl,CLASS_DB=$(FLOW_BUILD)/$(CLASS_STAGE)/$(FLOW_TOP).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX))
-	@grep -E '^(parasitics|failing|class)' $(FLOW_BUILD)/$(CLASS_STAGE)/logs/endpoint_classes_$(CLASS_STAGE).log
+	@grep -E '^(parasitics|endpoints|class)' $(FLOW_BUILD)/$(CLASS_STAGE)/logs/endpoint_classes_$(CLASS_STAGE).log

@@ -74,7 +74,7 @@ foreach corner {ss} {
       dict set worst $class [list $slack $start $end]
     }
   }
-  puts "failing endpoints at $corner (slack below $slack_max ps): [llength $paths], setup WNS [format %.1f [sta::worst_slack -max -corner $corner]] ps, TNS [format %.1f [sta::total_negative_slack -max -corner $corner]] ps"
+  puts "endpoints at $corner with setup slack below $slack_max ps: [llength $paths], setup WNS [format %.1f [sta::worst_slack -max -corner $corner]] ps, TNS [format %.1f [sta::total_negative_slack -max -corner $corner]] ps"
   foreach {name rule} $classes {
     if {[dict exists $counts $name]} {
       lassign [dict get $worst $name] slack start end
