@@ -60,9 +60,6 @@ lint:
 signoff-ci:
 	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci$(GRADE_SUFFIX)
 
-early: $(FLOW_BUILD)/place/malaita_eq.odb
-	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $< --out build/signoff/early$(GRADE_SUFFIX)
-
 # The 1 GHz grade's configuration, lock, design file and bench, and that its constraints differ from the 900 MHz
 # grade's in the period and port budgets only
 grade-ci:
@@ -76,6 +73,10 @@ ci: model-test signoff-ci grade-ci flow-ci early
 -include flow/route.mk
 -include flow/final.mk
 -include formal/formal.mk
+
+# After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read
+early: $(FLOW_BUILD)/place/malaita_eq.odb
+	$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --early $< --out build/signoff/early$(GRADE_SUFFIX)
 
 # LAYOUT PICTURE
 PICTURE_STAGE ?= final

@@ -136,10 +136,12 @@ repeat-check: $(FLOW_REPEAT_TARGETS)
 # The failing setup endpoints at SS by class. By default on global routes of the clock tree database, as the global
 # route stage sees them before its repair. CLASS_STAGE=groute gives the same after that repair, CLASS_STAGE=final
 # times the final database on its SPEF, and CLASS_SLACK_MAX=1e6 counts every endpoint, for each class's worst slack.
+# CLASS_PATHS=1 prints the worst path of each class.
 # The stage's database is read as it stands, since making it would run that stage again.
 CLASS_STAGE ?= cts
 CLASS_SLACK_MAX ?= 0
+CLASS_PATHS ?= 0
 CLASS_SPEF := $(if $(filter final,$(CLASS_STAGE)),$(FLOW_FINAL)/$(FLOW_TOP).spef)
 endpoint-classes: scripts/endpoint_classes.tcl
-	$(call final_session,endpoint_classes_$(CLASS_STAGE),$(FLOW_BUILD)/$(CLASS_STAGE),scripts/endpoint_classes.tcl,CLASS_DB=$(FLOW_BUILD)/$(CLASS_STAGE)/$(FLOW_TOP).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX))
+	$(call final_session,endpoint_classes_$(CLASS_STAGE),$(FLOW_BUILD)/$(CLASS_STAGE),scripts/endpoint_classes.tcl,CLASS_DB=$(FLOW_BUILD)/$(CLASS_STAGE)/$(FLOW_TOP).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_PATHS=$(CLASS_PATHS))
 	@grep -E '^(parasitics|endpoints|class)' $(FLOW_BUILD)/$(CLASS_STAGE)/logs/endpoint_classes_$(CLASS_STAGE).log

@@ -86,3 +86,18 @@ foreach corner {ss} {
     puts [format "class %-26s %5d endpoints, worst %6.1f ps, %s -> %s" other [dict get $counts other] $slack $start $end]
   }
 }
+
+# WORST PATHS
+# CLASS_PATHS=1 prints the worst path of each class with fanout, load and slew, to find its cause
+proc pin_or_port {name} {
+  set port [get_ports -quiet $name]
+  return [expr {$port ne "" ? $port : [get_pins $name]}]
+}
+if {[info exists ::env(CLASS_PATHS)] && $::env(CLASS_PATHS)} {
+  foreach class [dict keys $worst] {
+    lassign [dict get $worst $class] slack start end
+    puts "worst path of class $class"
+    report_checks -path_delay max -corner ss -through [pin_or_port $start] -to [pin_or_port $end] \
+      -fields {fanout cap slew} -format full_clock_expanded -digits 1
+  }
+}
