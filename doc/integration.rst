@@ -2,12 +2,13 @@ Malaita-EQ integration notes
 ============================
 
 Malaita-EQ is delivered as a hardened block for flat placement in the baseband
-of the handset chip. It runs on one clock, ``clk``, at 900 MHz, takes despread
-samples on its west edge and gives LLRs on its east edge. These notes give what
-the top level must connect, meet and allow for. Figures come from the release
-run of version 1.0.1 at commit ``d06393a`` (``runs/release_1_0_1.rst``), its
-database and its views as built by ``make views`` and read by ``make
-view-check``.
+of the handset chip. It runs on one clock, ``clk``, at 900 MHz, or at 1 GHz in
+the 1 GHz grade (section 1 GHz grade), takes despread samples on its west edge
+and gives LLRs on its east edge. These notes give what the top level must
+connect, meet and allow for. Figures come from the release run of version 1.1
+at commit ``effbeef`` (``runs/release_1_1.rst``), its databases and its views
+as built by ``make views`` and read by ``make view-check``. The 900 MHz grade's
+figures there equal those of version 1.0.1 (``runs/release_1_0_1.rst``).
 
 Views
 -----

@@ -148,6 +148,26 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,857 (67,343 cells)
      - ``release_1_0_1.rst``
+   * - release 1.1, 900 MHz grade, clean clone, ``make signoff``
+     - ``effbeef``
+     - final and views, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 8,857 (67,343 cells)
+     - ``release_1_1.rst``
+   * - release 1.1, 1 GHz grade, same clone, ``make signoff GRADE=1g``
+     - ``effbeef``
+     - final and views, SIGNOFF PASS
+     - +35.6 at 1000 ps
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 8,845 (67,235 cells)
+     - ``release_1_1.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -158,4 +178,5 @@ runs are in ``mutants.rst``. The changes that led to the third sign-off run are
 recorded in ``power_grid.rst``, ``clock_balance.rst``, ``route_eco.rst``,
 ``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``. The views of
 the release and their check are in ``views_check.rst``, and the repeatability of
-the layout in ``repeatability.rst``.
+the layout in ``repeatability.rst``. The 1 GHz grade's trial, its failing
+endpoints by class and their fixes are in ``release_1_1.rst``.

@@ -102,3 +102,12 @@ for the stages that the later ones read:
 A whole rebuild from a clean clone of ``555063e``, the commit before the fix, also gave the 1.0 release build's
 database at every stage; there the tie above went the same way as in the release run. Repeat runs show only that
 the tools repeat at eight threads on this machine; a run at another thread count is a different run.
+
+Release 1.1 was built twice from empty build folders, at ``0552c54`` and at ``effbeef``, whose differences reach no
+flow stage (``runs/release_1_1.rst``), each time with both grades side by side at eight threads each. For each grade,
+every stage's database from the floorplan to the final stage was byte-equal between the two builds, and so were the
+synthesized and routed netlists, the GDS, the LEF and the timing models. Two views differ in text but not in content:
+each SPEF carries the time it was written (``*DATE``), and the two mode SDCs that ``write_sdc`` gives list the three
+macros' derate pairs in an order that changes from run to run (the same six lines). Synthesis gave the same netlist at
+1000 ps and 1111 ps, so the two grades' databases are equal up to the scan stage and part at global placement, which
+is timing-driven.

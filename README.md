@@ -4,25 +4,31 @@ Malaita-EQ is the equalized BPSK data receiver of an 802.15.4ab UWB handset chip
 It takes despread complex samples on its west edge, shortens the channel with an
 8-tap complex FIR, runs a 16-state soft-output MLSE with decision-directed LMS
 channel tracking, and delivers one 6-bit LLR per symbol on its east edge. The
-block is hardened flat on ASAP7 at 900 MHz, with six SRAM macros and about 64,000
-cells (7,139 scan flops). Inside a packet it decides one symbol every cycle,
-900 Msym/s, and packets may be up to 65,535 symbols long.
+block is hardened flat on ASAP7, with six SRAM macros and about 64,000 cells
+(7,139 scan flops), in two speed grades built from the same RTL into the same
+outline with the same pins: `malaita_eq` at 900 MHz and `malaita_eq_1g` at
+1 GHz (`make ... GRADE=1g`). Inside a packet it decides one symbol every cycle,
+900 or 1000 Msym/s, and packets may be up to 65,535 symbols long.
 
 <img src="doc/images/malaita_eq_final.png" alt="Routed design, cells coloured by unit" width="450">
 
-Released layout (`make picture`, from the final database of the release run
-at `d06393a`): FIR red, branch metrics orange, ACS dark green, LMS light green,
+Released layout of the 900 MHz grade (`make picture`, from the final database
+of the release run at `effbeef`; the 1 GHz grade's is
+`doc/images/malaita_eq_1g_final.png`): FIR red, branch metrics orange, ACS dark green, LMS light green,
 traceback lilac, egress brown, ingress and sample buffer blue, macros grey
 (context SRAM north-west, sample buffer south-west, survivor banks north-east
 with their pins facing west).
 
 ## Targets
 
-Version 1.0.1 is signed off. The figures come from its release run, `make
-signoff` in a clean clone of commit `d06393a` with an empty `build/`
-(`runs/release_1_0_1.rst`), which ended SIGNOFF PASS with the list of open
-items (`tb/pending`) empty, and from the project's own checks on the same
-database.
+Version 1.1 is signed off in both grades. The figures come from its release
+run, `make signoff` and `make signoff GRADE=1g` in one clean clone of commit
+`effbeef` with an empty `build/` (`runs/release_1_1.rst`), which ended SIGNOFF
+PASS at `malaita_eq` and at `malaita_eq_1g` with the list of open items
+(`tb/pending`) empty, and from the project's own checks on the same databases.
+The 900 MHz grade's figures equal those of release 1.0.1.
+
+### 900 MHz grade, `malaita_eq`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -51,9 +57,38 @@ macros. Figures that touch the SRAMs are estimates, because their timing and
 power views are typical only, and both corners use one set of extraction rules
 (`doc/integration.rst`).
 
+### 1 GHz grade, `malaita_eq_1g`
+
+The same RTL, floorplan, pins, macro placement, power grid and flow, with the
+constraints `constraints/malaita_eq_1g.func.sdc`, which differ from the 900 MHz
+grade's in the period and the port budgets only. Rows not given here are as in
+the 900 MHz table: the requirements stand for both grades.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock | 1000 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +35.6 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +8.3 ps (FF, after 2 ECO hold buffers), +10.6 ps (SS) | sign-off `slack` |
+| Despreader port | input 400 ps, `din_ready` output 400 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
+| Decoder port | output 650 ps, `dout_ready` input 650 ps | met; port register skew 24.6 ps | sign-off `slack`, `clocks` |
+| Reset | input 500 ps | met | sign-off `slack` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +4,121.7 ps (SS), hold +21.3 ps (FF), 7,217 sinks, worst slew 82.1 ps | sign-off `slack`, `make scan-enable-report` |
+| Peak rate | one symbol per enabled cycle, at least 1000 Msym/s | 1000.0 Msym/s (`bench_peak_msps`) | bench run `long_packet`, sign-off `goals` |
+| Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 331.3 Msym/s | bench run `workload` |
+| Die area | the 900 MHz grade's outline, 182.304 x 140.234 um | the same; the LEF equals the 900 MHz grade's byte for byte | `make view-check GRADE=1g` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 31.1%, RVT 68.9% of 67,235 cells) | `scripts/vt_share.py` |
+| Static IR drop | at most 3% per rail, 3.34 mW per SRAM | 2.10% (14.7 mV) | sign-off `ir` |
+| DRC | no class of marker beyond a stock block's | none judged (15,619 stock markers) | sign-off `drc` |
+| Hand-off views | as the 900 MHz grade, with the grade's own models and SDC | all built into `build/flow_1g/views`; models 1.0 to 3.2 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check GRADE=1g` |
+
+Clock skew at the registers is 41.1 ps by sign-off and 41.9 ps at SS by
+`make clock-report GRADE=1g`. Power is 51.7 mW on the workload, 39.7 mW of it
+in the macros; leakage is 0.81 mW in both grades. The trial of the grade, the
+failing endpoints by class at global route and what closed them are in
+`runs/release_1_1.rst`.
+
 ## Status
 
-The block is signed off and released as version 1.0.1. A rebuild from the
+The block is signed off and released as version 1.1, in both grades. A rebuild from the
 committed files gives the same layout: `make repeat-check` runs every stage a
 second time from its input database and requires the same output
 (`runs/repeatability.rst`). What stays open:
@@ -64,10 +99,12 @@ second time from its input database and requires the same output
 * The mutant survivors are proved equal to the RTL at their units' ports by
   `make mutant-proofs`, three of them under input assumptions that the bench
   asserts but no proof covers (`runs/mutants.rst`).
-* FF hold is 6.4 ps inside the block and 3.1 ps at `scan_in[9]` in flat timing,
-  so a top level should expect some hold repair on the scan inputs.
-* The IR drop hot spot (2.68%) sits at the SRAM clock buffers of the survivor
-  banks.
+* FF hold is 6.4 ps inside the 900 MHz block and 8.3 ps inside the 1 GHz
+  block. In the view check's flat timing the least port hold slack is 3.1 ps
+  (FF) and 3.7 ps (SS) at `scan_in[9]` in the two grades, so a top level
+  should expect some hold repair on the scan inputs.
+* The IR drop hot spot of the 900 MHz grade (2.68%) sits at the SRAM clock
+  buffers of the survivor banks.
 * DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
   deck, and its SRAMs are abstracts with typical views only.
 
@@ -75,7 +112,12 @@ second time from its input database and requires the same output
 
 `make final gds views` builds them from the final database into
 `build/flow/views` (the GDS into `build/flow/final`), and `make view-check`
-reads them back (`doc/integration.rst`, `runs/views_check.rst`).
+reads them back (`doc/integration.rst`, `runs/views_check.rst`). With
+`GRADE=1g` the same targets build the 1 GHz grade's views into
+`build/flow_1g/views` under the same file names. Its abstract equals the
+900 MHz grade's byte for byte, which its view check requires, and its timing
+models carry the grade in their library names (`malaita_eq_1g_SS_max` and so
+on) for a cell still named `malaita_eq`.
 
 | View | File | Target |
 |---|---|---|
@@ -98,6 +140,7 @@ empty cells in it.
 |---|---|---|
 | 1.0 | `649f7a9` (records at `a0f470c`) | `runs/release_1_0.rst` |
 | 1.0.1 | `d06393a` | `runs/release_1_0_1.rst` |
+| 1.1 | `effbeef`, both grades | `runs/release_1_1.rst` |
 
 No release is tagged in the repository. A release is named by the commit that
 its release run checked out.
