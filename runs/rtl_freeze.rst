@@ -111,3 +111,9 @@ the changed RTL. The 7,139 flops fit 16 chains of at most 450. The cell area
 grew by 1.6%, so a die sized at 54% utilization would grow by about 220 um2,
 past the die-area goal of 25,566 um2, unless the utilization is raised to
 about 54.5%.
+
+Release 1.1
+-----------
+
+The 1 GHz grade needed no RTL change: its failing endpoints at global route were all closed by the flow's sizing and
+buffering (``runs/release_1_1.rst``). Both grades of release 1.1 are built from the RTL of release 1.0.1.

@@ -150,7 +150,8 @@ its release run checked out.
 The RTL was frozen at commit `c88a6f0` and changed once after that, at
 `ac674f9`, for the peak rate and for packets longer than 1,023 symbols. The
 reasons and the figures before and after are in `runs/rtl_freeze.rst`. A later
-change to `rtl/` needs a reason from a report, a review or a failing test.
+change to `rtl/` needs a reason from a report, a review or a failing test. Release
+1.1 changed no RTL: both grades are built from the same files.
 
 ## Tools
 
