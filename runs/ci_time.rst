@@ -33,3 +33,9 @@ machine, so the two figures do not come from one machine.
 
 The same check at ``a74081c``, with the records of the third sign-off run and the view check added and lighter
 load beside it, passed in 6 minutes 56 seconds.
+
+With the 1 GHz grade's checks added (``make grade-ci``: ``scripts/check_grades.py`` and the grade's lock, design and
+bench), ``.ci/run`` in a clean clone of ``effbeef`` with an empty ``HOME`` passed in 13 minutes 7 seconds (787 s) on
+an otherwise idle machine. Global placement took 504 s of it, synthesis 120 s, and the bench checks of both grades
+ran beside them (mutants 242 s). An earlier run of the same commit, beside both grades' sign-off runs, passed in
+1,078 s.

@@ -175,8 +175,9 @@ constraints and design file to differ from the 900 MHz grade's in the period
 and port budgets only (`make grade-ci`). The 1 GHz flow is not run in CI.
 The sign-off checks run on 6 cores beside the flow's 8, each sign-off run in a
 folder of its own. In a clean clone with an empty `HOME` the whole run took 9
-minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, and 6
-minutes 56 seconds at `a74081c` (`runs/ci_time.rst`). `.ci/run` installs what it needs and calls it.
+minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, 6
+minutes 56 seconds at `a74081c`, and 13 minutes 7 seconds at `effbeef`, with
+the 1 GHz grade's checks, on an otherwise idle machine (`runs/ci_time.rst`). `.ci/run` installs what it needs and calls it.
 
 ## Layout of the repository
 
