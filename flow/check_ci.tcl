@@ -29,8 +29,23 @@ if {$mode ne "shift"} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set setup_log [string trim [utl::teeStringEnd]]
-  if {$setup_log ne ""} {
-    lappend failures "check_setup $mode:\n$setup_log"
+
+  # Spare flops have their clock pin tied low, so a finding that lists spare pins alone is dropped
+  set findings {}
+  foreach line [split $setup_log \n] {
+    if {[string match {  *} $line] && [llength $findings]} {
+      lset findings end [concat [lindex $findings end] [list [string trim $line]]]
+    } elseif {[string trim $line] ne ""} {
+      lappend findings [list $line]
+    }
+  }
+  foreach finding $findings {
+    set pins [lrange $finding 1 end]
+    if {[llength $pins] && ![llength [lsearch -all -inline -not -glob $pins spare_c*]]} {
+      puts "spare pins left out: [lindex $finding 0]"
+      continue
+    }
+    lappend failures "check_setup $mode:\n[join $finding "\n  "]"
   }
 }
 

@@ -230,6 +230,49 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {!$inserted} break
 }
 
+# CLOCK BUFFER SPREAD
+# Each SRAM buffer starts beside its pin and each balance buffer on the cell it feeds, so the survivor banks' buffers
+# piled up at the end of one short row by the core's north edge, the worst static drop of release 1.1. Every such
+# buffer is moved along its column, away from the nearer core edge, until no other one lies within the spacing. The
+# SRAM buffers go first, so that they stay nearest their pins.
+set core [$block getCoreArea]
+set spread_x [expr {round(4.0 * $dbu)}]
+set spread_y [expr {round(2.16 * $dbu)}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set kept {}
+set moved 0
+set spread_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(sram|balance)_} [$inst getName]]} {
+    lappend spread_names [$inst getName]
+  }
+}
+foreach name [concat [lsort -dictionary [lsearch -all -inline $spread_names clkbuf_sram_*]] \
+    [lsort -dictionary [lsearch -all -inline $spread_names clkbuf_balance_*]]] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set step [expr {$y > $core_middle ? -$spread_y : $spread_y}]
+  set y [expr {max([$core yMin] + $spread_y, min($y, [$core yMax] - 2 * $spread_y))}]
+  for {set attempt 0} {$attempt < 40} {incr attempt} {
+    set clash 0
+    foreach place $kept {
+      lassign $place other_x other_y
+      if {abs($other_x - $x) < $spread_x && abs($other_y - $y) < $spread_y} {
+        set clash 1
+        break
+      }
+    }
+    if {!$clash} break
+    set y [expr {$y + $step}]
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+  lappend kept [list $x $y]
+}
+puts "clock buffer spread: [llength $kept] SRAM and balance buffers, $moved moved"
+
 # TREE REPORT
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -13,7 +13,7 @@ define final_session
 	@cat $(2)/logs/$(1).time
 endef
 
-.PHONY: final gds views view-check clock-report scan-enable-report endpoint-classes
+.PHONY: final gds views view-check clock-report scan-enable-report spare-report endpoint-classes
 
 # FINAL STAGE
 FLOW_FINAL_FILES := $(addprefix $(FLOW_FINAL)/$(FLOW_TOP),.odb .def .v .rpt)
@@ -111,6 +111,17 @@ clock-report: $(filter $(FLOW_FINAL)/%,$(CLOCK_REPORT_DB)) scripts/clock_report.
 	$(call final_session,clock_report,$(FLOW_FINAL),scripts/clock_report.tcl,CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC))
 	@grep -E '^(parasitics|FIGURE)' $(FLOW_FINAL)/logs/clock_report.log
 
+# SPARE REPORT
+# The spares by type with their area and leakage, the utilization, and the farthest standard cell from a spare. It
+# fails on a spare that is missing, moved, resized, connected or untied. Both grades must have the same spares.
+FLOW_BASE_SPARES := build/flow/spares/spares.txt
+
+spare-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/spare_report.py
+	openroad -python -exit scripts/spare_report.py --odb $< --manifest $(FLOW_BUILD)/spares/spares.txt \
+	  --lib-dir $(FLOW_PLATFORM_DIR)/lib/NLDM --reach $(FLOW_SPARE_REACH) > $(FLOW_FINAL)/logs/spare_report.log 2>&1; \
+	  status=$$?; grep -v -E '^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039)' $(FLOW_FINAL)/logs/spare_report.log; exit $$status
+	$(if $(GRADE),cmp $(FLOW_BASE_SPARES) $(FLOW_BUILD)/spares/spares.txt && echo "spare-report: the spares equal the 900 MHz grade's")
+
 # SCAN ENABLE REPORT
 # Paths from scan_en and its buffer tree in the shift mode, where scan_en is free. It stops if no path is timed.
 scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl $(FLOW_HOME)/corners.tcl $(FLOW_SHIFT_SDC)
@@ -121,7 +132,8 @@ scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl
 # Each stage runs again from the input database of the build, at the same thread count, and its DEF must equal the
 # build's. make -j2 runs two stages side by side.
 FLOW_REPEAT_STAGES := synth:-:synth.tcl floorplan:synth:floorplan.tcl macros:floorplan:macro_place.tcl \
-  taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl gplace:scan:global_place.tcl \
+  taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl spares:scan:spares.tcl \
+  gplace:spares:global_place.tcl \
   stitch:gplace:scan_stitch.tcl place:stitch:detail_place.tcl cts:place:cts.tcl groute:cts:global_route.tcl \
   route:groute:detail_route.tcl eco:route:eco.tcl final:eco:final.tcl
 FLOW_REPEAT_TARGETS := $(foreach entry,$(FLOW_REPEAT_STAGES),repeat-$(firstword $(subst :, ,$(entry))))

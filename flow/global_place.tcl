@@ -1,6 +1,6 @@
 source $::env(FLOW_HOME)/common.tcl
 read_libraries
-read_stage scan
+read_stage spares
 read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use

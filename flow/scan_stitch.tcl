@@ -77,6 +77,8 @@ set pairs [lsort -integer -index 1 $pairs]
 
 # STITCHING
 # SDFHx* has only QN, so each flop's SI takes the inverted state of the flop before it
+set delay_master [[ord::get_db] findMaster $::env(FLOW_SCAN_IN_DELAY_CELL)]
+set delay_count $::env(FLOW_SCAN_IN_DELAY_COUNT)
 set tie_nets {}
 foreach stripe $stripes pair $pairs {
   set chain [lindex $pair 0]
@@ -87,6 +89,20 @@ foreach stripe $stripes pair $pairs {
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block scan_in\[$chain\]]
     $scan_in connect $previous
+  }
+
+  # The first flop of a chain sits by its scan_in pin, so in flat timing at FF that path held by only 3 ps. A short
+  # chain of buffers beside the flop gives it the hold margin that a top level needs.
+  set first [lindex $stripe 0 3]
+  lassign [$first getLocation] first_x first_y
+  for {set stage 0} {$stage < $delay_count} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master scan_in_delay_${chain}_$stage]
+    set delayed [odb::dbNet_create $block scan_in_delay_${chain}_$stage]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation $first_x $first_y
+    $buffer setPlacementStatus PLACED
+    set previous $delayed
   }
   foreach flop $stripe {
     set inst [lindex $flop 3]

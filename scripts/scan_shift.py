@@ -42,8 +42,10 @@ def main():
                        stdout=subprocess.DEVNULL)
     text = netlist.read_text()
     flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
-    plain = len(re.findall(r"^\s*DFF\w+\s", text, re.M))
-    print(f"netlist {netlist}: {flops} scan flops, {plain} flops without scan")
+    plain_names = re.findall(r"^\s*DFF\w+\s+(\S+)", text, re.M)
+    spares = [name for name in plain_names if name.startswith("spare_c")]
+    plain = len(plain_names) - len(spares)
+    print(f"netlist {netlist}: {flops} scan flops, {plain} flops without scan, {len(spares)} spare flops")
     if flops == 0:
         print("SCAN FAIL no scan flop in the netlist")
         return 1
