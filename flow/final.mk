@@ -65,8 +65,11 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%_min.lib $(FLOW_V
 	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --corner $* --out $(FLOW_VIEWS) \
 	  --guard $(FLOW_VIEW_GUARD_PS)
 
-$(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) constraints/malaita_eq.%.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
-	$(call final_session,mode_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_MODE_SDC=constraints/malaita_eq.$*.sdc)
+# Each mode's SDC comes from the grade's own constraints
+$(FLOW_VIEWS)/$(FLOW_TOP).func.sdc: FLOW_VIEW_MODE_SDC := $(FLOW_SDC)
+$(FLOW_VIEWS)/$(FLOW_TOP).shift.sdc: FLOW_VIEW_MODE_SDC := $(FLOW_SHIFT_SDC)
+$(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
+	$(call final_session,mode_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_MODE_SDC=$(FLOW_VIEW_MODE_SDC))
 
 $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP).pg.v &: $(FLOW_VIEW_INPUTS)
 	$(call final_session,abstract,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=abstract)
