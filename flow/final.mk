@@ -51,7 +51,9 @@ gds: $(FLOW_FINAL)/$(FLOW_TOP).gds
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_VIEW_CORNERS := SS FF
 FLOW_VIEW_MODELS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_min.lib)
-FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.spef _FF.spef .func.sdc .shift.sdc) $(FLOW_VIEW_MODELS)
+FLOW_VIEW_SHIFT_MODELS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_shift_$(corner)_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_shift_$(corner)_min.lib)
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.spef _FF.spef .func.sdc .shift.sdc) $(FLOW_VIEW_MODELS) \
+  $(FLOW_VIEW_SHIFT_MODELS)
 # Guard band of the timing models against reading their tables between points (ps)
 FLOW_VIEW_GUARD_PS := 2
 FLOW_VIEW_INPUTS := $(FLOW_HOME)/views.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb
@@ -60,10 +62,19 @@ FLOW_VIEW_INPUTS := $(FLOW_HOME)/views.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL
 # timing, and views_model.py writes the max and min models from them
 $(FLOW_VIEWS)/$(FLOW_TOP)_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%_min.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: \
     $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SDC)
-	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$*)
+	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_VIEW_MODE=func)
 	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.arcs \
-	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --corner $* --out $(FLOW_VIEWS) \
-	  --guard $(FLOW_VIEW_GUARD_PS)
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --mode func --corner $* \
+	  --out $(FLOW_VIEWS) --guard $(FLOW_VIEW_GUARD_PS)
+
+# The shift models come from a session of their own at each corner, on the SPEF of the func session. Make takes this
+# rule for them, since its stem is the shorter.
+$(FLOW_VIEWS)/$(FLOW_TOP)_shift_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_shift_%_min.lib: \
+    $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef
+	$(call final_session,corner_shift_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_VIEW_MODE=shift)
+	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_shift_$*.arcs \
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_shift_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --mode shift --corner $* \
+	  --out $(FLOW_VIEWS) --guard $(FLOW_VIEW_GUARD_PS)
 
 # Each mode's SDC comes from the grade's own constraints
 $(FLOW_VIEWS)/$(FLOW_TOP).func.sdc: FLOW_VIEW_MODE_SDC := $(FLOW_SDC)

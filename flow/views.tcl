@@ -55,22 +55,33 @@ if {$view in {func shift}} {
 if {$view ni {SS FF}} {
   error "FLOW_VIEW must be abstract, func, shift, SS or FF, not $view"
 }
+# The func models keep their released names. A shift session reads the SPEF that the corner's func session extracted.
+set mode [expr {[info exists ::env(FLOW_VIEW_MODE)] ? $::env(FLOW_VIEW_MODE) : "func"}]
+if {$mode eq "func"} {
+  set mode_sdc $::env(FLOW_SDC)
+  set name ${top}_$view
+} elseif {$mode eq "shift"} {
+  set mode_sdc $::env(FLOW_SHIFT_SDC)
+  set name ${top}_shift_$view
+} else {
+  error "FLOW_VIEW_MODE must be func or shift, not $mode"
+}
 read_corner_libraries $view
 read_db $final_db
 check_liberty_cells
 
 # The budgets and driving cells are left out: arcs count from the clock port and the ports' own slew
 file mkdir $views_dir/work
-set model_sdc $views_dir/work/$top.func_$view.sdc
-set source [open $::env(FLOW_SDC)]
+set model_sdc $views_dir/work/$top.${mode}_$view.sdc
+set source [open $mode_sdc]
 set kept [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_(driving_cell|input_delay|output_delay)\s}]
 close $source
 set copy [open $model_sdc w]
 puts $copy [join $kept "\n"]
 close $copy
 
-puts "parasitics [load_timing $view $model_sdc $views_dir/${top}_$view.spef]"
-write_timing_model -scene $view -library_name ${top}_$view -cell_name $top $views_dir/work/${top}_$view.outline.lib
+puts "parasitics [load_timing $view $model_sdc $views_dir/${top}_$view.spef [expr {$mode eq "func"}]]"
+write_timing_model -scene $view -library_name $name -cell_name $top $views_dir/work/$name.outline.lib
 
 # PORT ARCS
 # Every port is timed from and to the clock port with zero delay, zero uncertainty and scan_en free, so that shift
@@ -107,8 +118,8 @@ proc port_value {port property} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set arcs [open $views_dir/work/${top}_$view.arcs w]
-puts $arcs "# Port arcs of $top at $view in flat timing, ps and fF, written by flow/views.tcl"
+set arcs [open $views_dir/work/$name.arcs w]
+puts $arcs "# Port arcs of $top in the $mode mode at $view in flat timing, ps and fF, written by flow/views.tcl"
 puts $arcs "area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]"
 puts $arcs "clock $clock_names"
 puts $arcs "clock_slews $clock_slews"
@@ -139,4 +150,4 @@ foreach clock_slew $clock_slews clock_index [lsearch -all $clock_slews *] {
   }
 }
 close $arcs
-puts "views: port arcs of [llength $inputs] inputs and [llength $outputs] outputs at $view measured"
+puts "views: port arcs of [llength $inputs] inputs and [llength $outputs] outputs in the $mode mode at $view measured"
