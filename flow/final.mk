@@ -90,30 +90,37 @@ views: $(FLOW_VIEW_FILES)
 
 # VIEW CHECKS
 # The views as an integrator reads them: ports agree across LEF, Liberty and both netlists, no build path in any, the
-# LEF and every model link at a trivial top level with an arc on every pin, and each corner's models are no more
-# optimistic than flat timing of the routed block on its own extraction at any port
+# LEF and every model link at a trivial top level with an arc on every pin, and each corner's models of each mode are
+# no more optimistic than flat timing of the routed block in that mode on its own extraction at any port
 FLOW_VIEW_CHECK := $(FLOW_VIEWS)/check
+FLOW_VIEW_FLAT := $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt) $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_shift_%.txt)
 
 $(FLOW_VIEW_CHECK)/flat_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb \
     $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).func.sdc
-	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_CORNER=$*)
+	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_MODE=func COMPARE_CORNER=$*)
+
+$(FLOW_VIEW_CHECK)/flat_shift_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb \
+    $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).shift.sdc
+	$(call final_session,flat_shift_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_MODE=shift COMPARE_CORNER=$*)
 
 # A second grade must drop into the same place on the chip, so its abstract must equal the 900 MHz grade's
 FLOW_BASE_LEF := build/flow/views/$(FLOW_TOP).lef
 
-view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt)
-	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP)
+view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_FLAT)
+	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP) --library $(NAME)
 	$(if $(GRADE),test -f $(FLOW_BASE_LEF) || { echo "view-check: $(FLOW_BASE_LEF) is missing and make views must run first"; exit 1; })
 	$(if $(GRADE),cmp $(FLOW_BASE_LEF) $(FLOW_VIEWS)/$(FLOW_TOP).lef && echo "view-check: the abstract equals the 900 MHz grade's")
-	env VIEWS_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
+	env VIEWS_DIR=$(FLOW_VIEWS) VIEWS_MODE=func $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }
-	@grep '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log
+	env VIEWS_DIR=$(FLOW_VIEWS) VIEWS_MODE=shift $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top_shift.log 2>&1 \
+	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top_shift.log; exit 1; }
+	@grep -h '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log $(FLOW_VIEWS)/logs/check_views_top_shift.log
 	@grep -h '^FIGURE' $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEWS)/logs/flat_%.log)
-	@status=0; for corner in $(FLOW_VIEW_CORNERS); do \
-	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_CORNER=$$corner $(FLOW_OPENROAD) scripts/compare_views_timing.tcl \
-	    > $(FLOW_VIEWS)/logs/compare_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(OPTIMISTIC|compare_views_timing)|Error' $(FLOW_VIEWS)/logs/compare_$$corner.log | head -20; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in $(FLOW_VIEW_CORNERS); do \
+	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_MODE=$$mode COMPARE_CORNER=$$corner $(FLOW_OPENROAD) \
+	    scripts/compare_views_timing.tcl > $(FLOW_VIEWS)/logs/compare_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(OPTIMISTIC|compare_views_timing)|Error' $(FLOW_VIEWS)/logs/compare_$${mode}_$$corner.log | head -20; \
+	done; done; exit $$status
 
 # CLOCK REPORT
 # CLOCK_REPORT_DB may name any database after the clock tree, such as $(FLOW_BUILD)/cts/$(FLOW_TOP).odb. Only the

@@ -1,4 +1,5 @@
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -103,7 +104,7 @@ def liberty_ports(text, top):
     return signals, supplies
 
 
-# Every input needs a max_transition and every output a max_capacitance within the range that the tables cover
+# Every input needs a max_transition and every output a max_capacitance at the last point of its tables
 def liberty_limits(text, top, model):
     indexes = {}
     for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
@@ -133,11 +134,24 @@ def liberty_limits(text, top, model):
             fail(f"{model} Liberty pin {name} has direction {direction}")
         elif not limit:
             fail(f"{model} Liberty {kind} pin {name} has no {attribute}")
-        elif not 0 < float(limit.group(1)) <= ranges[kind]:
-            fail(f"{model} Liberty pin {name} has {attribute} {limit.group(1)}, beyond the tables' {ranges[kind]:g}")
+        elif float(limit.group(1)) != ranges[kind]:
+            fail(f"{model} Liberty pin {name} has {attribute} {limit.group(1)}, not the tables' last point {ranges[kind]:g}")
         else:
             limited += 1
     return limited
+
+
+# The arcs of each pin, by timing type
+def liberty_arcs(text, top):
+    cell = re.search(rf'cell\s*\(\s*"?{re.escape(top)}"?\s*\)', text)
+    body = text[cell.end():] if cell else ""
+    starts = list(re.finditer(r'\bpin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{', body))
+    arcs = set()
+    for match, following in zip(starts, starts[1:] + [None]):
+        segment = body[match.end():following.start() if following else len(body)]
+        for timing_type in re.findall(r"\btiming_type\s*:\s*(\w+)\s*;", segment):
+            arcs.add((match.group(1), timing_type))
+    return arcs
 
 
 # NETLIST
@@ -170,7 +184,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--library", required=True, help="name of the speed grade, which the library names carry")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     arguments = parser.parse_args()
     prefix = os.path.join(arguments.views, arguments.top)
 
@@ -195,21 +211,39 @@ def main():
             fail(f"the netlist with supplies has no port {name}")
     compare("netlist", netlist, "netlist with supplies", {k: v for k, v in power_ports.items() if k not in SUPPLIES})
 
-    # Each corner has a model for max analysis and one for min analysis
-    for corner in arguments.corners:
-        for bound in ("max", "min"):
-            model = f"{corner}_{bound}"
-            text = read(f"{prefix}_{model}.lib")
-            signals, supplies = liberty_ports(text, arguments.top)
-            limited = liberty_limits(text, arguments.top, model)
-            print(f"Liberty {model}: {len(signals)} signal pins, {limited} within pin limits, supplies {supplies}")
-            compare("LEF", lef_signals, f"{model} Liberty", signals)
-            for name in SUPPLIES:
-                if name not in supplies:
-                    fail(f"{model} Liberty has no supply {name}")
-            for name, kind in supplies.items():
-                if kind != "pg_pin":
-                    fail(f"{model} Liberty gives supply {name} as a {kind}, not a pg_pin")
+    # Each corner has a model for max analysis and one for min analysis in each mode. The func models' names carry no
+    # mode, and a top that reads models of both modes needs every library name to differ.
+    arcs = {}
+    for mode, corner, bound in itertools.product(arguments.modes, arguments.corners, ("max", "min")):
+        model = f"{corner}_{bound}" if mode == "func" else f"{mode}_{corner}_{bound}"
+        text = read(f"{prefix}_{model}.lib")
+        arcs.setdefault(mode, {})[model] = liberty_arcs(text, arguments.top)
+        library = re.search(r'^library\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+        if not library or library.group(1) != f"{arguments.library}_{model}":
+            fail(f"{model} Liberty names its library {library.group(1) if library else 'nowhere'}, "
+                 f"not {arguments.library}_{model}")
+        signals, supplies = liberty_ports(text, arguments.top)
+        limited = liberty_limits(text, arguments.top, model)
+        print(f"Liberty {model}: library {library.group(1) if library else None}, {len(signals)} signal pins, "
+              f"{limited} with pin limits at the tables' ends, supplies {supplies}")
+        compare("LEF", lef_signals, f"{model} Liberty", signals)
+        for name in SUPPLIES:
+            if name not in supplies:
+                fail(f"{model} Liberty has no supply {name}")
+        for name, kind in supplies.items():
+            if kind != "pg_pin":
+                fail(f"{model} Liberty gives supply {name} as a {kind}, not a pg_pin")
+
+    # A top level reads a corner's max and min models together, and OpenSTA takes an arc that one of them lacks from
+    # the other with only a warning. Every model of a mode must therefore carry the same arcs.
+    for mode, models in arcs.items():
+        reference, *others = models
+        print(f"Liberty {mode} models: {len(models[reference])} arcs in {reference}")
+        for model in others:
+            for pin, timing_type in sorted(models[reference] - models[model]):
+                fail(f"{model} Liberty has no {timing_type} arc on {pin}, which {reference} has")
+            for pin, timing_type in sorted(models[model] - models[reference]):
+                fail(f"{model} Liberty has a {timing_type} arc on {pin}, which {reference} lacks")
 
     # BUILD PATHS
     for name in sorted(os.listdir(arguments.views)):
@@ -227,8 +261,9 @@ def main():
     if failures:
         print(f"check_views: {len(failures)} failures")
         sys.exit(1)
-    print("check_views: LEF, Liberty and netlists agree on every port, every model pin has a limit within its tables, "
-          "the LEF obstructs the whole outline, and no view names a build path")
+    print("check_views: LEF, Liberty and netlists agree on every port, every model names its grade, mode and corner, "
+          "gives each pin a limit at the end of its tables and carries the arcs of the other models of its mode, the LEF "
+          "obstructs the whole outline, and no view names a build path")
 
 
 if __name__ == "__main__":

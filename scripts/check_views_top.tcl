@@ -1,5 +1,10 @@
 source $::env(FLOW_HOME)/common.tcl
 set views_dir $::env(VIEWS_DIR)
+set mode [expr {[info exists ::env(VIEWS_MODE)] ? $::env(VIEWS_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "VIEWS_MODE must be func or shift, not $mode"
+}
+set model_prefix [expr {$mode eq "func" ? "$views_dir/$top" : "$views_dir/${top}_$mode"}]
 set work_dir $views_dir/check
 file mkdir $work_dir
 
@@ -37,11 +42,11 @@ puts $top_file "endmodule"
 close $top_file
 
 # MODELS AT EACH CORNER
-# Each corner has a model for max analysis and one for min analysis
+# Each corner has a model for max analysis and one for min analysis in each mode
 define_corners SS FF
 foreach corner {SS FF} {
-  read_liberty -corner $corner -max $views_dir/${top}_${corner}_max.lib
-  read_liberty -corner $corner -min $views_dir/${top}_${corner}_min.lib
+  read_liberty -corner $corner -max ${model_prefix}_${corner}_max.lib
+  read_liberty -corner $corner -min ${model_prefix}_${corner}_min.lib
 }
 read_verilog $work_dir/top.v
 link_design view_top
@@ -61,6 +66,6 @@ foreach pin [get_pins u_block/*] {
   }
 }
 if {[llength $missing]} {
-  error "check_views_top: no arc to the clock in the models for [join $missing {, }]"
+  error "check_views_top: no arc to the clock in the $mode models for [join $missing {, }]"
 }
-puts "check_views_top: $top linked from its LEF and its SS and FF models, [llength [get_pins u_block/*]] pins with their arcs"
+puts "check_views_top: $top linked from its LEF and its SS and FF $mode models, [llength [get_pins u_block/*]] pins with their arcs"

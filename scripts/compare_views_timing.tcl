@@ -3,16 +3,22 @@ source $::env(FLOW_HOME)/corners.tcl
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(COMPARE_CORNER)
 set side $::env(COMPARE_SIDE)
-set model_prefix [expr {[info exists ::env(COMPARE_MODEL)] ? $::env(COMPARE_MODEL) : "$views_dir/${top}_$corner"}]
+set mode [expr {[info exists ::env(COMPARE_MODE)] ? $::env(COMPARE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "COMPARE_MODE must be func or shift, not $mode"
+}
+# The func models and their flat timing keep the names they had before the shift models
+set name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set model_prefix [expr {[info exists ::env(COMPARE_MODEL)] ? $::env(COMPARE_MODEL) : "$views_dir/${top}_$name"}]
 set work_dir $views_dir/check
-set flat_file $work_dir/flat_$corner.txt
+set flat_file $work_dir/flat_$name.txt
 set tolerance 0.0 ;# ps
 file mkdir $work_dir
 
 # PORT BUDGETS
-# Both sides get the budgets at the clock port. The func view counts them from the clock pin of one register, so they
+# Both sides get the budgets at the clock port. The mode's view counts them from the clock pin of one register, so they
 # are moved by that pin's arrival in flat timing, late for input max and output min, early for input min and output max.
-set channel [open $views_dir/$top.func.sdc]
+set channel [open $views_dir/$top.$mode.sdc]
 set sdc_lines [split [read $channel] "\n"]
 close $channel
 set budgets {}
@@ -31,7 +37,7 @@ foreach line $sdc_lines {
   }
 }
 if {$reference eq "" || ![dict size $budgets]} {
-  error "compare_views_timing: $views_dir/$top.func.sdc gives no port budget"
+  error "compare_views_timing: $views_dir/$top.$mode.sdc gives no port budget"
 }
 dict for {port entry} $budgets {
   if {![dict exists $entry max] || ![dict exists $entry min]} {
@@ -158,10 +164,10 @@ if {$side eq "flat"} {
   check_liberty_cells
   read_spef $views_dir/${top}_$corner.spef
   set kept [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_(driving_cell|input_delay|output_delay)\s}]
-  set copy [open $work_dir/flat_$corner.sdc w]
+  set copy [open $work_dir/flat_$name.sdc w]
   puts $copy [join $kept "\n"]
   close $copy
-  read_sdc $work_dir/flat_$corner.sdc
+  read_sdc $work_dir/flat_$name.sdc
   sta::worst_slack -max
   set pin [get_pins $reference]
   set late [get_property $pin arrival_max_rise]
@@ -170,8 +176,11 @@ if {$side eq "flat"} {
     error "compare_views_timing: no clock arrival at $reference ($late, $early)"
   }
   set_port_budgets $late $early
-  set_condition {*}[lrange $conditions 1 3]
-  report_insertion $corner
+  # The clock insertion figures of the integration notes come from the func mode
+  if {$mode eq "func"} {
+    set_condition {*}[lrange $conditions 1 3]
+    report_insertion $corner
+  }
   set channel [open $flat_file w]
   puts $channel "reference $late $early"
   foreach {condition clock_slew data_slew load} $conditions {
@@ -181,8 +190,8 @@ if {$side eq "flat"} {
     }
   }
   close $channel
-  puts [format "compare_views_timing: flat timing of %d ports at %s written, reference arrival %.1f ps late, %.1f ps early" \
-    [dict size $budgets] $corner $late $early]
+  puts [format "compare_views_timing: flat timing of %d ports in the %s mode at %s written, reference arrival %.1f ps late, %.1f ps early" \
+    [dict size $budgets] $mode $corner $late $early]
   exit
 }
 if {$side ne "model"} {
@@ -267,11 +276,11 @@ foreach item $optimistic {
   puts "OPTIMISTIC $item"
 }
 if {[llength $optimistic]} {
-  error "compare_views_timing: the $corner model is more optimistic than flat timing on [llength $optimistic] checks"
+  error "compare_views_timing: the $corner $mode model is more optimistic than flat timing on [llength $optimistic] checks"
 }
 foreach kind {setup hold} {
   set values [dict get $differences $kind]
-  puts [format "compare_views_timing: %s %s slack of the model minus flat timing %+.1f to %+.1f ps over %d checks" $corner $kind \
+  puts [format "compare_views_timing: %s %s %s slack of the model minus flat timing %+.1f to %+.1f ps over %d checks" $corner $mode $kind \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
 }
-puts "compare_views_timing: the $corner model is nowhere more optimistic than flat timing"
+puts "compare_views_timing: the $corner $mode model is nowhere more optimistic than flat timing"
