@@ -40,10 +40,14 @@ view-check`` reads them as an integrator will (``runs/views_check.rst``).
      - ``views/malaita_eq.pg.v``
      - ``make views``
      - every cell with its VDD and VSS, taps, fill and decap included, for LVS
-   * - Timing models
+   * - Timing models, func mode
      - ``views/malaita_eq_SS_max.lib``, ``_SS_min.lib``, ``_FF_max.lib``, ``_FF_min.lib``
      - ``make views``
      - a pair at each corner, max for setup and min for hold (see below)
+   * - Timing models, shift mode
+     - ``views/malaita_eq_shift_SS_max.lib``, ``_shift_SS_min.lib``, ``_shift_FF_max.lib``, ``_shift_FF_min.lib``
+     - ``make views``
+     - the same pairs, measured in the shift mode
    * - Parasitics
      - ``views/malaita_eq_SS.spef``, ``views/malaita_eq_FF.spef``
      - ``make views``
@@ -54,16 +58,35 @@ view-check`` reads them as an integrator will (``runs/views_check.rst``).
      - the block's own constraints, budgets counted from one register's clock pin
 
 The view check requires the same ports, directions and widths in the LEF, all
-four models and both netlists, no path of the build machine in any view, an
+eight models and both netlists, no path of the build machine in any view, an
 arc to the clock on every pin of every model except the constant
-``dout_llr[0]``, and models that are nowhere more optimistic than flat timing
-of the routed block.
+``dout_llr[0]``, the same arcs in every model of a mode, and models that are
+nowhere more optimistic than flat timing of the routed block in their mode.
 
 Timing models
 -------------
 
-Each corner has two models. The max model holds the late arcs and the min
-model the early arcs, and a top level must read both:
+There is a set of models for each mode of the block (section Modes and scan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode at the top level
+     - Block mode
+     - Models
+     - Library names
+   * - mission mode, ``scan_en`` at 0
+     - func
+     - ``malaita_eq_SS_max.lib`` and so on
+     - ``malaita_eq_SS_max`` and so on
+   * - scan shift with ``scan_en`` high, and stuck-at capture, at 100 MHz
+     - shift
+     - ``malaita_eq_shift_SS_max.lib`` and so on
+     - ``malaita_eq_shift_SS_max`` and so on
+
+Each corner has two models in each mode. The max model holds the late arcs and
+the min model the early arcs, and a top level must read both. Mission mode
+reads the func models:
 
 .. code-block:: tcl
 
@@ -72,6 +95,10 @@ model the early arcs, and a top level must read both:
    read_liberty -corner SS -min malaita_eq_SS_min.lib
    read_liberty -corner FF -max malaita_eq_FF_max.lib
    read_liberty -corner FF -min malaita_eq_FF_min.lib
+
+The top's shift mode reads ``malaita_eq_shift_SS_max.lib`` and the other
+three shift models in the same way, in a session or scene of its own, since
+both sets define the cell ``malaita_eq``.
 
 Every arc counts from the ``clk`` pin and includes the block's clock tree and
 its 5% OCV derate, so the top times the block with a propagated clock and needs
@@ -101,26 +128,43 @@ We measure the arcs in flat timing of the routed block at every table point,
 because the models of ``write_timing_model`` were 12 to 70 ps optimistic at
 the ports (one clock-to-output delay for both checks, and no OCV). The view
 check times the models at a trivial top level and the routed block on its own
-SPEF, with the same port budgets, at three sets of slews and loads:
+SPEF, with the same port budgets, at three sets of slews and loads. The func
+models are compared with flat timing of the func mode, and the shift models
+with flat timing of the shift mode, which also times ``scan_en``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Models
      - Setup slack, model minus flat (ps)
      - Hold slack, model minus flat (ps)
-   * - SS
+   * - func, SS
      - -3.2 to -1.8
      - -2.2 to -1.1
-   * - FF
+   * - func, FF
+     - -2.6 to -1.6
+     - -2.4 to -1.4
+   * - shift, SS
+     - -3.2 to -1.8
+     - -2.2 to -1.1
+   * - shift, FF
      - -2.6 to -1.6
      - -2.4 to -1.4
 
-The models time the func mode with ``scan_en`` free, so they also carry the
-arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 1.5 ns of setup
-at SS and cannot change within a 900 MHz cycle. In func mode the top must hold
-it at 0 by case analysis, and it is timed against the 10 ns test clock in the
-shift mode (section Modes and scan).
+The shift rows come from the final database of the release 1.1 run, with the
+views rebuilt by the scripts of commit ``6c15dd6`` (``runs/views_check.rst``,
+section Shift mode models). That rebuild gave func models equal to the
+released ones byte for byte.
+
+Both sets time the block with ``scan_en`` free, so the func models also carry
+the arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 1.5 ns of
+setup at SS and cannot change within a 900 MHz cycle. In func mode the top must
+hold it at 0 by case analysis, and it is timed against the 10 ns test clock in
+the shift mode (section Modes and scan). The arcs of the two sets agree to
+0.006 ps, since the block has no latch, no falling-edge register and no
+multicycle path, so that no port arc depends on the period. The sets differ in
+their library names and in the mode whose flat timing the view check holds
+them to.
 
 Outline and pins
 ----------------
@@ -432,8 +476,12 @@ and the port budgets only. Floorplan, pin and macro placement, power grid and
 flow settings are the same, and the flow met timing without SLVT cells.
 ``make GRADE=1g view-check`` requires its LEF to equal the 900 MHz grade's byte
 for byte, so one abstract serves both grades. Its timing models carry the
-library names ``malaita_eq_1g_SS_max`` and so on, with the cell still named
-``malaita_eq``.
+library names ``malaita_eq_1g_SS_max`` and ``malaita_eq_1g_shift_SS_max`` and
+so on, with the cell still named ``malaita_eq``. Its ``malaita_eq.func.sdc`` is
+written from ``malaita_eq_1g.func.sdc``. In release 1.1 that view was written
+from the 900 MHz grade's constraints and carried the 1111 ps clock and the
+900 MHz budgets, so a top level should take the 1 GHz grade's func SDC from a
+later build.
 
 .. list-table::
    :header-rows: 1
@@ -494,6 +542,6 @@ Known limits
 * The GDS has no metal fill. The kit's rule deck has no density rule and the
   platform gives no fill pattern. The SRAMs are empty cells in the GDS, since
   the kit provides them as abstracts only.
-* The models carry the func mode with ``scan_en`` free. No model of the shift
-  mode alone is delivered. Its constraints are in ``malaita_eq.shift.sdc``.
+* Both sets of models carry every arc with ``scan_en`` free. A top level that
+  reads the func models must hold ``scan_en`` at 0 itself.
 * The models give no power. Use the figures above.

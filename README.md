@@ -116,23 +116,33 @@ reads them back (`doc/integration.rst`, `runs/views_check.rst`). With
 `GRADE=1g` the same targets build the 1 GHz grade's views into
 `build/flow_1g/views` under the same file names. Its abstract equals the
 900 MHz grade's byte for byte, which its view check requires, and its timing
-models carry the grade in their library names (`malaita_eq_1g_SS_max` and so
-on) for a cell still named `malaita_eq`.
+models carry the grade in their library names (`malaita_eq_1g_SS_max`,
+`malaita_eq_1g_shift_SS_max` and so on) for a cell still named `malaita_eq`.
 
 | View | File | Target |
 |---|---|---|
 | Layout | `final/malaita_eq.gds` | `make gds` |
 | Abstract | `views/malaita_eq.lef` | `make views` |
 | Netlist, and netlist with supplies | `views/malaita_eq.v`, `views/malaita_eq.pg.v` | `make views` |
-| Timing models, max and min at each corner | `views/malaita_eq_SS_max.lib`, `_SS_min.lib`, `_FF_max.lib`, `_FF_min.lib` | `make views` |
+| Timing models of the func mode, max and min at each corner | `views/malaita_eq_SS_max.lib`, `_SS_min.lib`, `_FF_max.lib`, `_FF_min.lib` | `make views` |
+| Timing models of the shift mode, max and min at each corner | `views/malaita_eq_shift_SS_max.lib`, `_shift_SS_min.lib`, `_shift_FF_max.lib`, `_shift_FF_min.lib` | `make views` |
 | Parasitics | `views/malaita_eq_SS.spef`, `views/malaita_eq_FF.spef` | `make views` |
 | Constraints | `views/malaita_eq.func.sdc`, `views/malaita_eq.shift.sdc` | `make views` |
 
-The timing models are measured in flat timing of the routed block, with its
-OCV derates and a 2 ps guard band. The view check finds them 1.1 to 3.2 ps more
-pessimistic than flat timing at every port and corner. The GDS has no metal
-fill, since the kit gives no density rule or fill pattern, and the SRAMs are
-empty cells in it.
+The func models serve mission mode, with `scan_en` held at 0, and the shift
+models serve scan shift with `scan_en` high and stuck-at capture at 100 MHz
+(`doc/integration.rst`, section Timing models). Both are measured in flat
+timing of the routed block, with its OCV derates and a 2 ps guard band, and the
+view check holds each set to flat timing of its own mode. It finds the func
+models of release 1.1 more pessimistic than flat timing by 1.1 to 3.2 ps at
+every port and corner. The shift models, built by the scripts of commit
+`6c15dd6` from the release 1.1 databases, are more pessimistic by 1.1 to
+3.2 ps in the 900 MHz grade and 1.0 to 3.2 ps in the 1 GHz grade
+(`runs/views_check.rst`). Release 1.1 wrote the 1 GHz grade's
+`views/malaita_eq.func.sdc` from the 900 MHz grade's constraints, with the
+1111 ps clock, and `make views GRADE=1g` now writes it from
+`constraints/malaita_eq_1g.func.sdc`. The GDS has no metal fill, since the kit
+gives no density rule or fill pattern, and the SRAMs are empty cells in it.
 
 ## Releases
 
