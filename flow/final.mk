@@ -51,7 +51,9 @@ gds: $(FLOW_FINAL)/$(FLOW_TOP).gds
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_VIEW_CORNERS := SS FF
 FLOW_VIEW_MODELS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_$(corner)_min.lib)
-FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.spef _FF.spef .func.sdc .shift.sdc) $(FLOW_VIEW_MODELS)
+FLOW_VIEW_SHIFT_MODELS := $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_TOP)_shift_$(corner)_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_shift_$(corner)_min.lib)
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.lef .v .pg.v _SS.spef _FF.spef .func.sdc .shift.sdc) $(FLOW_VIEW_MODELS) \
+  $(FLOW_VIEW_SHIFT_MODELS)
 # Guard band of the timing models against reading their tables between points (ps)
 FLOW_VIEW_GUARD_PS := 2
 FLOW_VIEW_INPUTS := $(FLOW_HOME)/views.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb
@@ -60,13 +62,25 @@ FLOW_VIEW_INPUTS := $(FLOW_HOME)/views.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL
 # timing, and views_model.py writes the max and min models from them
 $(FLOW_VIEWS)/$(FLOW_TOP)_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%_min.lib $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: \
     $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SDC)
-	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$*)
+	$(call final_session,corner_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_VIEW_MODE=func)
 	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.arcs \
-	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --corner $* --out $(FLOW_VIEWS) \
-	  --guard $(FLOW_VIEW_GUARD_PS)
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --mode func --corner $* \
+	  --out $(FLOW_VIEWS) --guard $(FLOW_VIEW_GUARD_PS)
 
-$(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) constraints/malaita_eq.%.sdc $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
-	$(call final_session,mode_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_MODE_SDC=constraints/malaita_eq.$*.sdc)
+# The shift models come from a session of their own at each corner, on the SPEF of the func session. Make takes this
+# rule for them, since its stem is the shorter.
+$(FLOW_VIEWS)/$(FLOW_TOP)_shift_%_max.lib $(FLOW_VIEWS)/$(FLOW_TOP)_shift_%_min.lib: \
+    $(FLOW_VIEW_INPUTS) $(FLOW_HOME)/views_model.py $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef
+	$(call final_session,corner_shift_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_VIEW_MODE=shift)
+	python3 $(FLOW_HOME)/views_model.py --arcs $(FLOW_VIEWS)/work/$(FLOW_TOP)_shift_$*.arcs \
+	  --outline $(FLOW_VIEWS)/work/$(FLOW_TOP)_shift_$*.outline.lib --top $(FLOW_TOP) --library $(NAME) --mode shift --corner $* \
+	  --out $(FLOW_VIEWS) --guard $(FLOW_VIEW_GUARD_PS)
+
+# Each mode's SDC comes from the grade's own constraints
+$(FLOW_VIEWS)/$(FLOW_TOP).func.sdc: FLOW_VIEW_MODE_SDC := $(FLOW_SDC)
+$(FLOW_VIEWS)/$(FLOW_TOP).shift.sdc: FLOW_VIEW_MODE_SDC := $(FLOW_SHIFT_SDC)
+$(FLOW_VIEWS)/$(FLOW_TOP).%.sdc: $(FLOW_VIEW_INPUTS) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_VIEWS)/$(FLOW_TOP)_SS.spef
+	$(call final_session,mode_$*,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=$* FLOW_MODE_SDC=$(FLOW_VIEW_MODE_SDC))
 
 $(FLOW_VIEWS)/$(FLOW_TOP).lef $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP).pg.v &: $(FLOW_VIEW_INPUTS)
 	$(call final_session,abstract,$(FLOW_VIEWS),$(FLOW_HOME)/views.tcl,FLOW_VIEW=abstract)
@@ -76,30 +90,37 @@ views: $(FLOW_VIEW_FILES)
 
 # VIEW CHECKS
 # The views as an integrator reads them: ports agree across LEF, Liberty and both netlists, no build path in any, the
-# LEF and every model link at a trivial top level with an arc on every pin, and each corner's models are no more
-# optimistic than flat timing of the routed block on its own extraction at any port
+# LEF and every model link at a trivial top level with an arc on every pin, and each corner's models of each mode are
+# no more optimistic than flat timing of the routed block in that mode on its own extraction at any port
 FLOW_VIEW_CHECK := $(FLOW_VIEWS)/check
+FLOW_VIEW_FLAT := $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt) $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_shift_%.txt)
 
 $(FLOW_VIEW_CHECK)/flat_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb \
     $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).func.sdc
-	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_CORNER=$*)
+	$(call final_session,flat_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_MODE=func COMPARE_CORNER=$*)
+
+$(FLOW_VIEW_CHECK)/flat_shift_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOME)/corners.tcl $(FLOW_FINAL)/$(FLOW_TOP).odb \
+    $(FLOW_VIEWS)/$(FLOW_TOP)_%.spef $(FLOW_VIEWS)/$(FLOW_TOP).shift.sdc
+	$(call final_session,flat_shift_$*,$(FLOW_VIEWS),scripts/compare_views_timing.tcl,VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=flat COMPARE_MODE=shift COMPARE_CORNER=$*)
 
 # A second grade must drop into the same place on the chip, so its abstract must equal the 900 MHz grade's
 FLOW_BASE_LEF := build/flow/views/$(FLOW_TOP).lef
 
-view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEW_CHECK)/flat_%.txt)
-	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP)
+view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_FLAT)
+	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP) --library $(NAME)
 	$(if $(GRADE),test -f $(FLOW_BASE_LEF) || { echo "view-check: $(FLOW_BASE_LEF) is missing and make views must run first"; exit 1; })
 	$(if $(GRADE),cmp $(FLOW_BASE_LEF) $(FLOW_VIEWS)/$(FLOW_TOP).lef && echo "view-check: the abstract equals the 900 MHz grade's")
-	env VIEWS_DIR=$(FLOW_VIEWS) $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
+	env VIEWS_DIR=$(FLOW_VIEWS) VIEWS_MODE=func $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }
-	@grep '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log
+	env VIEWS_DIR=$(FLOW_VIEWS) VIEWS_MODE=shift $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top_shift.log 2>&1 \
+	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top_shift.log; exit 1; }
+	@grep -h '^check_views_top' $(FLOW_VIEWS)/logs/check_views_top.log $(FLOW_VIEWS)/logs/check_views_top_shift.log
 	@grep -h '^FIGURE' $(FLOW_VIEW_CORNERS:%=$(FLOW_VIEWS)/logs/flat_%.log)
-	@status=0; for corner in $(FLOW_VIEW_CORNERS); do \
-	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_CORNER=$$corner $(FLOW_OPENROAD) scripts/compare_views_timing.tcl \
-	    > $(FLOW_VIEWS)/logs/compare_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(OPTIMISTIC|compare_views_timing)|Error' $(FLOW_VIEWS)/logs/compare_$$corner.log | head -20; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in $(FLOW_VIEW_CORNERS); do \
+	  env VIEWS_DIR=$(FLOW_VIEWS) COMPARE_SIDE=model COMPARE_MODE=$$mode COMPARE_CORNER=$$corner $(FLOW_OPENROAD) \
+	    scripts/compare_views_timing.tcl > $(FLOW_VIEWS)/logs/compare_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(OPTIMISTIC|compare_views_timing)|Error' $(FLOW_VIEWS)/logs/compare_$${mode}_$$corner.log | head -20; \
+	done; done; exit $$status
 
 # CLOCK REPORT
 # CLOCK_REPORT_DB may name any database after the clock tree, such as $(FLOW_BUILD)/cts/$(FLOW_TOP).odb. Only the
