@@ -465,6 +465,63 @@ shift mode and ``make scan-enable-report``:
    * - Hold slack of paths from ``scan_en`` (SS, FF)
      - +60.8 ps, +19.6 ps
 
+Spare cells
+-----------
+
+The base layers hold spare cells for later fixes in metal only. Clusters of
+17 spare gates and two tie cells sit on a grid of about 18 um over the core,
+64 clusters in all, so that every row lies within 15 um of a cluster. Both
+grades have the same spares at the same places, because the spare stage runs
+on the floorplan ahead of global placement and the two grades' databases are
+equal up to that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (all RVT)
+     - In each cluster
+     - Use in a fix
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and decode
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - inversion, a buffer pair
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - compound logic
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - datapath sums and compares
+   * - ``AO22x1``
+     - 1
+     - a 2-to-1 multiplexer, with a spare inverter for the select
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - buffering and hold delay
+   * - ``DFFHQNx1``
+     - 1
+     - a plain D flip-flop, not on any scan chain
+   * - ``TIELOx1``
+     - 2
+     - ties of the cluster's inputs, 20 inputs at most on one
+
+A spare is named ``spare_c<cluster>_<index>``, in the order of the table, and
+its tie cells ``spare_c<cluster>_tie<k>``, which drive the nets
+``spare_c<cluster>_low<k>``.
+Every input is tied low and every output is left open. The spare flop's clock
+pin is tied low too, so it is no clock sink until a fix connects it. The
+spares are placed ``LOCKED`` with ``dont_touch`` set, so placement, the tree
+builder, repair and the routed ECO leave them where they are. The spare stage
+writes their list to ``build/flow/spares/spares.txt``, and ``make
+spare-report`` holds the final layout to it. That report fails on a spare that
+is missing, moved, resized, connected or untied, and gives the spares' area
+and leakage, the utilization and the farthest standard cell from a spare.
+
+A fix in metal only takes spares from the cluster nearest the logic it
+changes, breaks their inputs off the tie nets and connects them by new wires,
+with every cell of the base layers left in place (``eco/README.rst``).
+
 1 GHz grade
 -----------
 

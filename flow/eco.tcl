@@ -75,6 +75,7 @@ if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0} {
   check_vt_share
   utl::teeFileEnd
   write_stage eco
+  file copy -force $build_dir/route/$top.spef $build_dir/eco/$top.spef
   exit
 }
 

@@ -97,7 +97,7 @@ foreach stripe $stripes pair $pairs {
   lassign [$first getLocation] first_x first_y
   for {set stage 0} {$stage < $delay_count} {incr stage} {
     set buffer [odb::dbInst_create $block $delay_master scan_in_delay_${chain}_$stage]
-    set delayed [odb::dbNet_create $block scan_in_delay_${chain}_$stage]
+    set delayed [odb::dbNet_create $block scan_in_delayed_${chain}_$stage]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $delayed
     $buffer setLocation $first_x $first_y

@@ -204,7 +204,7 @@ foreach entry $clusters {
   set name [lindex $entry 0]
   set tie_nets {}
   for {set tie 0} {$tie < $ties} {incr tie} {
-    set net [odb::dbNet_create $block spare_c${name}_tie$tie]
+    set net [odb::dbNet_create $block spare_c${name}_low$tie]
     [[$block findInst spare_c${name}_tie$tie] findITerm L] connect $net
     lappend tie_nets $net
   }
