@@ -91,8 +91,9 @@ foreach stripe $stripes pair $pairs {
     $scan_in connect $previous
   }
 
-  # The first flop of a chain sits by its scan_in pin, so in flat timing at FF that path held by only 3 ps. A short
-  # chain of buffers beside the flop gives it the hold margin that a top level needs.
+  # A chain's first flop took its scan_in pin straight, which held by 3 ps in flat timing at FF, and by -5.7 ps with
+  # two BUFx2 there, where the flop's clock came late. Two hold buffers (HB4, about 34 ps each at FF) beside the flop
+  # give the margin that a top level needs.
   set first [lindex $stripe 0 3]
   lassign [$first getLocation] first_x first_y
   for {set stage 0} {$stage < $delay_count} {incr stage} {

@@ -12,8 +12,9 @@ if {![clock_tree_built]} {
 puts "parasitics [load_timing $corners $::env(CLOCK_REPORT_SDC)]"
 
 # SINKS
-# An SRAM write clock has setup and hold checks but no output arc, so all_registers leaves it out and it is added here
-set pins [all_registers -clock_pins]
+# An SRAM write clock has setup and hold checks but no output arc, so all_registers leaves it out and it is added
+# here. Spare flops have their clock pin tied low and are left out.
+set pins [all_registers -clock_pins -clock [all_clocks]]
 if {![llength $pins]} {
   error "clock_report: the design has no register"
 }

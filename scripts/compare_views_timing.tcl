@@ -126,7 +126,8 @@ proc insertion_figures {name pins corner} {
 }
 
 proc report_insertion {corner} {
-  set pins [all_registers -clock_pins]
+  # Spare flops have their clock pin tied low, so only registers of the block's clocks count
+  set pins [all_registers -clock_pins -clock [all_clocks]]
   foreach macro $::env(FLOW_MACROS) {
     set cells [get_cells -quiet -filter "ref_name == $macro" *]
     if {[llength $cells]} {
