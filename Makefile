@@ -101,4 +101,4 @@ floorplan-check: $(FLOW_BUILD)/place/malaita_eq.odb
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The project's checks run whatever the verdict.
 signoff: final gds views
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) xprop scan-sim vt-share floorplan-check clock-report scan-enable-report spare-report view-check mutant-proofs || status=1; exit $$status
+	  $(MAKE) xprop scan-sim vt-share floorplan-check clock-report scan-enable-report spare-report leakage-report view-check mutant-proofs || status=1; exit $$status

@@ -1,5 +1,5 @@
 # FINAL SETTINGS
-FLOW_FINAL_INPUT ?= $(FLOW_BUILD)/eco/$(FLOW_TOP).odb
+FLOW_FINAL_INPUT ?= $(FLOW_BUILD)/vt/$(FLOW_TOP).odb
 FLOW_FINAL := $(FLOW_BUILD)/final
 # Repair may place every flavour that the flow allows, so every one of them is read
 FLOW_FINAL_VT = $(or $(FLOW_REPAIR_VT),$(FLOW_VT))
@@ -13,7 +13,7 @@ define final_session
 	@cat $(2)/logs/$(1).time
 endef
 
-.PHONY: final gds views view-check clock-report scan-enable-report spare-report endpoint-classes
+.PHONY: final gds views view-check clock-report leakage-report scan-enable-report spare-report endpoint-classes
 
 # FINAL STAGE
 FLOW_FINAL_FILES := $(addprefix $(FLOW_FINAL)/$(FLOW_TOP),.odb .def .v .rpt)
@@ -132,6 +132,17 @@ clock-report: $(filter $(FLOW_FINAL)/%,$(CLOCK_REPORT_DB)) scripts/clock_report.
 	$(call final_session,clock_report,$(FLOW_FINAL),scripts/clock_report.tcl,CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_SDC=$(CLOCK_REPORT_SDC))
 	@grep -E '^(parasitics|FIGURE)' $(FLOW_FINAL)/logs/clock_report.log
 
+# LEAKAGE REPORT
+# Leakage of LEAKAGE_REPORT_DB at the power corner TT and at SS, one corner a session, in total, for the macros and
+# by flavour and cell class, with the Vt mix. Only the final database is made first, as for the clock report.
+LEAKAGE_REPORT_DB ?= $(FLOW_FINAL)/$(FLOW_TOP).odb
+LEAKAGE_REPORT_ENV = LEAKAGE_REPORT_DB=$(LEAKAGE_REPORT_DB) LEAKAGE_REPORT_SDC=$(FLOW_SDC)
+
+leakage-report: $(filter $(FLOW_FINAL)/%,$(LEAKAGE_REPORT_DB)) scripts/leakage_report.tcl $(FLOW_HOME)/corners.tcl
+	$(call final_session,leakage_TT,$(FLOW_FINAL),scripts/leakage_report.tcl,$(LEAKAGE_REPORT_ENV) LEAKAGE_CORNER=TT)
+	$(call final_session,leakage_SS,$(FLOW_FINAL),scripts/leakage_report.tcl,$(LEAKAGE_REPORT_ENV) LEAKAGE_CORNER=SS)
+	@grep -hE '^(leakage_report|flavour|macro|LVT|RVT|SLVT|FIGURE)' $(FLOW_FINAL)/logs/leakage_TT.log $(FLOW_FINAL)/logs/leakage_SS.log
+
 # SPARE REPORT
 # The spares by type with their area and leakage, the utilization, and the farthest standard cell from a spare. It
 # fails on a spare that is missing, moved, resized, connected or untied. Both grades must have the same spares.
@@ -156,7 +167,7 @@ FLOW_REPEAT_STAGES := synth:-:synth.tcl floorplan:synth:floorplan.tcl macros:flo
   taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl spares:scan:spares.tcl \
   gplace:spares:global_place.tcl \
   stitch:gplace:scan_stitch.tcl place:stitch:detail_place.tcl cts:place:cts.tcl groute:cts:global_route.tcl \
-  route:groute:detail_route.tcl eco:route:eco.tcl final:eco:final.tcl
+  route:groute:detail_route.tcl eco:route:eco.tcl vt:eco:vt_swap.tcl final:vt:final.tcl
 FLOW_REPEAT_TARGETS := $(foreach entry,$(FLOW_REPEAT_STAGES),repeat-$(firstword $(subst :, ,$(entry))))
 
 .PHONY: repeat-check $(FLOW_REPEAT_TARGETS)

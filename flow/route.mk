@@ -16,7 +16,7 @@ export FLOW_LAYER_ADJUSTMENTS FLOW_FILL_CELLS
 FLOW_REPAIR_SETTINGS := $(FLOW_LIB_SETTINGS) FLOW_REPAIR_VT FLOW_SLVT_MAX_PCT FLOW_PNR_DONT_USE FLOW_CLOCK_WIRE_LAYER \
   FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER FLOW_SETUP_MARGIN_PS FLOW_HOLD_MARGIN_PS
 
-.PHONY: cts groute route eco
+.PHONY: cts groute route eco vt
 
 # CLOCK TREE
 $(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_HOME)/cts.tcl $(FLOW_COMMON) $(FLOW_HOME)/scan_enable_view.tcl $(FLOW_HOME)/both_corners.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow-force
@@ -67,3 +67,22 @@ $(FLOW_BUILD)/eco/$(FLOW_TOP).odb: $(FLOW_BUILD)/eco/inputs.sha256
 
 eco: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb
 	@grep -E '^(ss|ff|cells|overflow|violations) ' $(FLOW_BUILD)/eco/timing.rpt
+
+# STANDBY LEAKAGE RECOVERY
+# LVT cells go to their RVT twins while setup at SS keeps FLOW_VT_SETUP_TARGET_PS and hold keeps the ECO's margin.
+# Sign-off has read setup within a few ps of the flow, and each grade must keep +20 ps at SS there.
+FLOW_VT_SETUP_TARGET_PS := 28
+FLOW_VT_BATCH := 4096
+export FLOW_VT_SETUP_TARGET_PS FLOW_VT_BATCH
+
+# The ECO stage writes its SPEF together with its database
+$(FLOW_BUILD)/eco/$(FLOW_TOP).spef: $(FLOW_BUILD)/eco/$(FLOW_TOP).odb ;
+
+$(FLOW_BUILD)/vt/inputs.sha256: $(FLOW_HOME)/vt_swap.tcl $(FLOW_COMMON) $(FLOW_HOME)/scan_enable_view.tcl $(FLOW_HOME)/both_corners.tcl $(FLOW_SDC) $(FLOW_BUILD)/eco/$(FLOW_TOP).odb $(FLOW_BUILD)/eco/$(FLOW_TOP).spef flow-force
+	$(call flow_signature,$(FLOW_LIB_SETTINGS) FLOW_REPAIR_VT FLOW_CLOCK_WIRE_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER FLOW_FILL_CELLS FLOW_ECO_HOLD_MARGIN_PS FLOW_VT_SETUP_TARGET_PS FLOW_VT_BATCH)
+
+$(FLOW_BUILD)/vt/$(FLOW_TOP).odb: $(FLOW_BUILD)/vt/inputs.sha256
+	$(call flow_openroad,vt,vt_swap.tcl)
+
+vt: $(FLOW_BUILD)/vt/$(FLOW_TOP).odb
+	@grep -E '^(ss|ff|cells|pass|swapped) ' $(FLOW_BUILD)/vt/timing.rpt

@@ -26,7 +26,7 @@ log=$scratch/$stage.log
 if [ "$stage" = synth ]; then
   env FLOW_STAGE_DIR="$scratch/synth" FLOW_LIB_DIR="$FLOW_PLATFORM_DIR/lib/NLDM" yosys -c "$FLOW_HOME/$script" > "$log" 2>&1
 else
-  env FLOW_BUILD="$scratch" FLOW_FINAL_INPUT="$scratch/eco/$top.odb" openroad -no_init -no_splash -exit "$FLOW_HOME/$script" \
+  env FLOW_BUILD="$scratch" FLOW_FINAL_INPUT="$scratch/$input/$top.odb" openroad -no_init -no_splash -exit "$FLOW_HOME/$script" \
     > "$log" 2>&1
 fi
 
