@@ -72,6 +72,7 @@ ci: model-test signoff-ci grade-ci flow-ci early
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/final.mk
+-include flow/metal_eco.mk
 -include formal/formal.mk
 
 # After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read
