@@ -63,9 +63,11 @@ foreach cell $best {
   odb::dbInst_destroy [lindex $cell 2]
 }
 
+# The tie net can't take the tie cell's name, because a Verilog module holds one name for both, and Yosys stops on
+# the netlist
 set tie_name spare_c${cluster}_tie0
 set tie [odb::dbInst_create $block $tie_master $tie_name]
-set tie_net [odb::dbNet_create $block $tie_name]
+set tie_net [odb::dbNet_create $block ${tie_name}_net]
 $tie_net setSigType SIGNAL
 [$tie findITerm L] connect $tie_net
 set placed [list $tie]
