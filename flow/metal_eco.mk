@@ -31,9 +31,9 @@ $(ECO_DIR)/inputs.sha256: $(FLOW_HOME)/metal_eco.tcl $(FLOW_HOME)/hold_wires.tcl
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi"
 
 # The patch is applied to a copy of the start database, taken under the flow's lock. A stage that stops on a pin
-# without access lists the pin's net, and the next attempt reroutes that net too. Outputs of a failed run are removed.
+# without access lists the pin's net, and the next attempt reroutes that net too. A failed run leaves no final folder.
 $(ECO_DIR)/final/$(FLOW_TOP).odb: $(ECO_DIR)/inputs.sha256
-	@rm -rf $(ECO_DIR)/final $(ECO_DIR)/access_nets.txt && mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/start
+	@rm -rf $(filter-out $(ECO_DIR)/inputs.sha256,$(wildcard $(ECO_DIR)/*)) && mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/start
 	$(FLOW_LOCK) cp $(ECO_START) $(ECO_DIR)/start/$(FLOW_TOP).odb
 	@for attempt in $(ECO_ATTEMPTS); do \
 	  /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_DIR)/logs/metal_eco.time \

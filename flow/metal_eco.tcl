@@ -1,17 +1,9 @@
 source $::env(FLOW_HOME)/common.tcl
 source $::env(FLOW_HOME)/corners.tcl
 source $::env(FLOW_HOME)/hold_wires.tcl
-set corners {SS FF}
-read_corner_libraries $corners
-read_db $::env(ECO_START)
-set_flow_parasitics
-
-set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 set final_dir $eco_dir/final
 set force [expr {$::env(ECO_FORCE) eq "1"}]
-file mkdir $final_dir
-write_def $eco_dir/start.def
 
 proc eco_error {message} {
   error "metal_eco: $message"
@@ -71,27 +63,6 @@ proc find_signal_pin {inst pin line} {
   return $iterm
 }
 
-# SPARE MANIFEST
-# Each line gives a spare's name, master, x and y in um and orientation, which must match the database
-set spares {}
-set channel [open $::env(ECO_SPARES)]
-foreach line [split [read $channel] \n] {
-  set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-  if {![llength $words]} {
-    continue
-  }
-  lassign $words name master x y orient
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getOrient] ne $orient
-      || [$inst getLocation] ne [list [$block micronsToDbu $x] [$block micronsToDbu $y]]} {
-    close $channel
-    eco_error "the spare $name of $::env(ECO_SPARES) is not in the database as listed"
-  }
-  dict set spares $name 1
-}
-close $channel
-puts "metal_eco: [dict size $spares] spares listed and found"
-
 # PATCH
 # One edit a line: net NAME, connect CELL PIN NET, disconnect CELL PIN, and the base-layer edits resize CELL MASTER
 # and move CELL X Y (um), which change no metal alone and need ECO_FORCE=1
@@ -120,6 +91,36 @@ close $channel
 if {![llength $edits]} {
   eco_error "$::env(ECO_PATCH) holds no edit"
 }
+
+# START DATABASE
+set corners {SS FF}
+read_corner_libraries $corners
+read_db $::env(ECO_START)
+set_flow_parasitics
+set block [ord::get_db_block]
+file mkdir $final_dir
+write_def $eco_dir/start.def
+
+# SPARE MANIFEST
+# Each line gives a spare's name, master, x and y in um and orientation, which must match the database
+set spares {}
+set channel [open $::env(ECO_SPARES)]
+foreach line [split [read $channel] \n] {
+  set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+  if {![llength $words]} {
+    continue
+  }
+  lassign $words name master x y orient
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getOrient] ne $orient
+      || [$inst getLocation] ne [list [$block micronsToDbu $x] [$block micronsToDbu $y]]} {
+    close $channel
+    eco_error "the spare $name of $::env(ECO_SPARES) is not in the database as listed"
+  }
+  dict set spares $name 1
+}
+close $channel
+puts "metal_eco: [dict size $spares] spares listed and found"
 
 # EDITS
 set before [base_layers]
@@ -225,6 +226,13 @@ foreach name [dict keys $touched] {
 puts "metal_eco: [llength $edits] edits, [dict size $touched] nets touched, spares used: [lsort [dict keys $used_spares]]"
 if {[llength $removed]} {
   puts "metal_eco: nets left without pins and removed: $removed"
+}
+
+# A Verilog module holds one name for a net and a cell, and Yosys stops on a netlist that uses one for both
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    eco_error "the net [$net getName] has the name of a cell, so the netlist can't be read"
+  }
 }
 
 # BASE LAYERS
