@@ -35,6 +35,7 @@ help:
 	@echo "signoff     every stage to GDS and views, the whole sign-off run and the project's own checks"
 	@echo "mutant-proofs   formal proofs that the mutant survivors equal the RTL"
 	@echo "repeat-check    every flow stage run again from its input database, with the same output required"
+	@echo "metal-eco   a metal-only ECO: make metal-eco ECO_PATCH=eco/NAME.eco (eco/README.rst)"
 
 # MODEL AND BENCH
 model-test:

@@ -1,0 +1,149 @@
+Metal-only ECOs
+===============
+
+From the release that carries spare cells on, the base layers of Malaita-EQ are frozen. A later fix is made in
+metal only: it wires spare gates into the logic, and every cell, fill cell, pin and port stays where the released
+layout put it. Each fix is a patch in this folder, and ``make metal-eco`` applies it to a copy of the released final
+database.
+
+Spare cells
+-----------
+
+The spare layout places clusters of RVT gates on a regular grid: NAND2x1, NOR2x1, INVx1, INVx2, AOI21x1, OAI21x1,
+AOI22x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1, BUFx2, BUFx4 and DFFHQNx1 (all ``*_ASAP7_75t_R``). They are placed
+LOCKED with dont_touch set. Every input is tied to a ``TIELOx1_ASAP7_75t_R`` of its cluster, and the outputs are
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+   * - Spare gate
+     - ``spare_c<cluster>_<index>``
+   * - Tie cell
+     - ``spare_c<cluster>_tie<k>``
+   * - Manifest
+     - ``build/flow/spares/spares.txt``, one line a spare: name, master, x and y in um, orientation
+
+A tie net must not take its tie cell's name. A Verilog module has one name space for nets and cells, so the netlist
+that OpenROAD writes then declares the name twice, and Yosys stops on it in sign-off's structure, equiv and frozen
+checks (``Cannot add cell `\spare_c0_tie0' because a signal with the same name was already created``). The ECO stage
+stops on such a net before it routes.
+
+Patches
+-------
+
+A patch is a text file of edits, one a line, with ``#`` starting a comment. Names are written as the database holds
+them, escaped brackets included (``branch_metric\[109\]$_SDFF_PP1_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Effect
+   * - ``net NAME``
+     - creates a signal net
+   * - ``connect CELL PIN NET``
+     - moves the pin from its net, if it has one, to ``NET``
+   * - ``disconnect CELL PIN``
+     - leaves the pin open
+   * - ``resize CELL MASTER``
+     - swaps the master, a base-layer edit
+   * - ``move CELL X Y``
+     - moves the cell (um), a base-layer edit
+
+The stage refuses the two base-layer edits unless ``ECO_FORCE=1`` is given, which serves only to test the frozen
+check. A spare input that a patch connects leaves its tie net, and the tie cell keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Purpose
+   * - ``trial_inverter_pair.eco``
+     - two spare inverters in series in the scan link from ``hold4837`` to the SI pin of ``branch_metric[109]``; no
+       change of function, for trying the stage (``runs/metal_eco_trial.rst``)
+   * - ``trial_bad_resize.eco``
+     - resizes a base cell, which the stage must refuse and the frozen check must fail
+
+The inverter pair is safe because the link is read only by a scan input, which samples only while ``scan_en`` is
+high, so the function does not change. It had +842.8 ps of setup and +33.6 ps of hold slack (the worse of SS and
+FF, func mode) and +9,731.8 ps of setup in the shift mode. The pair only adds delay, which hold gains from.
+
+Running the stage
+-----------------
+
+::
+
+   make metal-eco ECO_PATCH=eco/NAME.eco            # 900 MHz grade, from build/flow/final
+   make metal-eco ECO_PATCH=eco/NAME.eco GRADE=1g   # 1 GHz grade, from build/flow_1g/final
+
+The stage copies the start database into ``build/flow/metal_eco/NAME/start`` under the flow's lock, and writes
+``build/flow/metal_eco/NAME/final`` (database, DEF and netlist). The released final folder is read and never
+written, and no flow stage is rebuilt for it: a missing start database stops the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Use
+   * - ``ECO_START``
+     - ``$(FLOW_BUILD)/final/malaita_eq.odb``
+     - the released database to patch
+   * - ``ECO_SPARES``
+     - ``$(FLOW_BUILD)/spares/spares.txt``
+     - the spare manifest, which must match the start database
+   * - ``ECO_FORCE``
+     - 0
+     - 1 lets base-layer edits through, for testing only
+   * - ``ECO_THREADS``
+     - 4
+     - threads of the session
+
+The round follows the routed ECO of the flow. ``global_route -start_incremental`` comes ahead of the edits, the
+wires of every touched net are destroyed, and ``global_route -end_incremental`` gives new guides to those nets.
+Every other net is then held. It is made special for the detailed route, with its own shapes as special wires, and
+its wire and guides are set aside and put back afterwards. The router then works on the touched nets alone.
+Without that, its first pass took up every net of the block and passed 10 GB on 4 threads, and the release 1.1
+ECO of the 1 GHz grade peaked at 13.7 GB on 8. A stop on a pin without an access point (DRT-1231) lists the pin's
+net, and the next attempt reroutes it too, at most three in all.
+
+The stage stops when:
+
+* a patch line is not an edit, or names a cell, pin or net that does not exist;
+* the manifest does not match the database;
+* a touched net is left with two drivers, or with loads and no driver;
+* a net has the name of a cell;
+* a cell changed its master, place, orientation or status, or was added or removed, and ``ECO_FORCE`` is not 1;
+* the router leaves a violation (the database is then written as ``malaita_eq_violations.odb``).
+
+``scripts/compare_def_wiring.py`` then compares the start DEF with the final DEF. It fails on any changed cell, pin
+or supply wire, and prints how many nets changed their wiring, split into patched nets, nets rerouted for pin access,
+and other nets (``FIGURE nets_rerouted_beyond_patch``). The session ends with an extracted timing report of both
+corners and the worst paths through each touched net, in ``timing.rpt``.
+
+Sign-off
+--------
+
+``signoff/malaita_eq_metal_eco.toml`` (and ``malaita_eq_1g_metal_eco.toml``) include the released limits and shared
+part and add ``[frozen]``. It keeps base layers, pins, pin order, outline and ports of the start database. Logic and
+netlist are not kept, since a fix changes function::
+
+   signoff run signoff/malaita_eq_metal_eco.toml -D final=build/flow/metal_eco/NAME/final
+
+``-D start=FOLDER`` names another start folder than ``build/flow/final``. After a change of function, ``equiv``
+compares with ``build/flow/synth/malaita_eq.v`` and needs the resynthesised RTL there. The stage writes no GDS, so
+``drc`` and ``lvs`` can't run on its folder yet.
+
+Limits
+------
+
+* A held net is a special net to the router, so a new wire keeps only the default spacing to it. The clock nets'
+  double spacing is not kept towards new wires.
+* The router rewrites the pins' access points as it ends, and crashed on those that the released database kept
+  for pins of held nets. The stage removes them all, so the final database holds access points for the patched
+  nets' pins only. A later detailed route computes them afresh.
+* A spare flop (DFFHQNx1) has a clock pin. Wiring one in puts a sink on the clock tree with the tree's wire as it
+  stands, and its skew must be read in the timing report.

@@ -190,6 +190,7 @@ the 1 GHz grade's checks, on an otherwise idle machine (`runs/ci_time.rst`). `.c
 | `constraints/` | SDC for the `func` mode of each grade and the `shift` mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits |
+| `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits, and those of the metal-only ECO |
+| `eco/` | metal-only ECO patches and how `make metal-eco` applies them (`eco/README.rst`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and run records |
