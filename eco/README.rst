@@ -62,14 +62,14 @@ check. A spare input that a patch connects leaves its tie net, and the tie cell 
    * - Patch
      - Purpose
    * - ``trial_inverter_pair.eco``
-     - two spare inverters in series in the scan link from ``hold4837`` to the SI pin of ``branch_metric[109]``; no
-       change of function, for trying the stage (``runs/metal_eco_trial.rst``)
+     - two spare inverters of cluster 44 in series in the scan link from ``hold5192`` to the SI pin of
+       ``held_fir_field[31]``; no change of function, for trying the stage (``runs/metal_eco_trial.rst``)
    * - ``trial_bad_resize.eco``
      - resizes a base cell, which the stage must refuse and the frozen check must fail
 
 The inverter pair is safe because the link is read only by a scan input, which samples only while ``scan_en`` is
-high, so the function does not change. It had +842.8 ps of setup and +33.6 ps of hold slack (the worse of SS and
-FF, func mode) and +9,731.8 ps of setup in the shift mode. The pair only adds delay, which hold gains from.
+high, so the function does not change. It had +863.6 ps of setup and +37.7 ps of hold slack (the worse of SS and
+FF, func mode), and the shift mode has a 10 ns period. The pair only adds delay, which hold gains from.
 
 Running the stage
 -----------------
