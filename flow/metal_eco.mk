@@ -20,7 +20,8 @@ ECO_SETTINGS := FLOW_PLATFORM_DIR FLOW_VT FLOW_MACROS FLOW_FINAL_VT FLOW_CLOCK_W
 # The start database and the spare manifest are hashed but are no prerequisites, because the stage must never rebuild
 # a released layout
 ifneq ($(ECO_PATCH),)
-$(ECO_DIR)/inputs.sha256: $(FLOW_HOME)/metal_eco.tcl $(FLOW_HOME)/hold_wires.tcl $(FLOW_HOME)/corners.tcl $(FLOW_COMMON) scripts/compare_def_wiring.py \
+$(ECO_DIR)/inputs.sha256: $(FLOW_HOME)/metal_eco.tcl $(FLOW_HOME)/metal_eco_check.tcl $(FLOW_HOME)/hold_wires.tcl \
+    $(FLOW_HOME)/corners.tcl $(FLOW_COMMON) scripts/compare_def_wiring.py \
     $(FLOW_SDC) $(ECO_PATCH) flow-force
 	@for file in $(ECO_START) $(ECO_SPARES); do \
 	  test -f $$file || { echo "metal-eco: $$file is missing, and the stage builds no layout"; exit 1; }; \
@@ -31,26 +32,32 @@ $(ECO_DIR)/inputs.sha256: $(FLOW_HOME)/metal_eco.tcl $(FLOW_HOME)/hold_wires.tcl
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi"
 
 # The patch is applied to a copy of the start database, taken under the flow's lock. A stage that stops on a pin
-# without access lists the pin's net, and the next attempt reroutes that net too. A failed run leaves no final folder.
+# without access, or on a spacing marker next to a held net, frees that net, and the next attempt reroutes it too.
+# A failed run leaves no final folder.
 $(ECO_DIR)/final/$(FLOW_TOP).odb: $(ECO_DIR)/inputs.sha256
 	@rm -rf $(filter-out $(ECO_DIR)/inputs.sha256,$(wildcard $(ECO_DIR)/*)) && mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/start
 	$(FLOW_LOCK) cp $(ECO_START) $(ECO_DIR)/start/$(FLOW_TOP).odb
 	@for attempt in $(ECO_ATTEMPTS); do \
-	  /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(ECO_DIR)/logs/metal_eco.time \
-	    env FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_DIR)/start/$(FLOW_TOP).odb ECO_DIR=$(ECO_DIR) \
-	    ECO_PATCH=$(ECO_PATCH) ECO_SPARES=$(ECO_SPARES) \
-	    $(FLOW_OPENROAD) $(FLOW_HOME)/metal_eco.tcl > $(ECO_DIR)/logs/metal_eco.log 2>&1 && break; \
-	  cp $(ECO_DIR)/logs/metal_eco.log $(ECO_DIR)/logs/metal_eco_attempt$$attempt.log; \
+	  status=0; \
+	  for script in metal_eco metal_eco_check; do \
+	    /usr/bin/time -a -f "$$script %e s elapsed, %M kB peak" -o $(ECO_DIR)/logs/metal_eco.time \
+	      env FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_DIR)/start/$(FLOW_TOP).odb ECO_DIR=$(ECO_DIR) \
+	      ECO_PATCH=$(ECO_PATCH) ECO_SPARES=$(ECO_SPARES) \
+	      $(FLOW_OPENROAD) $(FLOW_HOME)/$$script.tcl >> $(ECO_DIR)/logs/metal_eco.log 2>&1 || { status=1; break; }; \
+	  done; \
+	  [ $$status -eq 0 ] && break; \
+	  mv $(ECO_DIR)/logs/metal_eco.log $(ECO_DIR)/logs/metal_eco_attempt$$attempt.log; \
 	  rm -rf $(ECO_DIR)/final; \
-	  if [ $$attempt -eq $(lastword $(ECO_ATTEMPTS)) ] || ! grep -q 'routed again by the next attempt' $(ECO_DIR)/logs/metal_eco.log; then \
-	    grep -E '^metal_eco|Error' $(ECO_DIR)/logs/metal_eco.log || tail -20 $(ECO_DIR)/logs/metal_eco.log; exit 1; \
+	  log=$(ECO_DIR)/logs/metal_eco_attempt$$attempt.log; \
+	  if [ $$attempt -eq $(lastword $(ECO_ATTEMPTS)) ] || ! grep -q 'routed again by the next attempt' $$log; then \
+	    grep -E '^metal_eco|Error' $$log || tail -20 $$log; exit 1; \
 	  fi; \
-	  grep 'routed again by the next attempt' $(ECO_DIR)/logs/metal_eco.log; \
+	  grep -E '^metal_eco: .* frees |routed again by the next attempt' $$log; \
 	done
 	@grep '^metal_eco' $(ECO_DIR)/logs/metal_eco.log
 	@cat $(ECO_DIR)/logs/metal_eco.time
 	@$(PYTHON) scripts/compare_def_wiring.py --before $(ECO_DIR)/start.def --after $(ECO_DIR)/final/$(FLOW_TOP).def \
-	  --patched $(ECO_DIR)/patched_nets.txt $(if $(wildcard $(ECO_DIR)/access_nets.txt),--access $(ECO_DIR)/access_nets.txt) \
+	  --patched $(ECO_DIR)/patched_nets.txt $$(test -f $(ECO_DIR)/freed_nets.txt && echo --freed $(ECO_DIR)/freed_nets.txt) \
 	  --out $(ECO_DIR)/wiring_changes.txt $(if $(filter 1,$(ECO_FORCE)),--force) | tee $(ECO_DIR)/wiring.rpt; \
 	  status=$${PIPESTATUS[0]}; [ $$status -eq 0 ] || { rm -rf $(ECO_DIR)/final; exit $$status; }
 endif
@@ -63,7 +70,7 @@ metal-eco:
 # SCRATCH SPARES
 # Release 1.1 has no spares. This puts one cluster into a copy of its final database, so that the ECO stage can be
 # tried before the spare layout exists. SCRATCH_NEAR is the point (um) nearest to which it goes.
-SCRATCH_DIR := build/scratch_spares
+SCRATCH_DIR := build/scratch_spares$(GRADE_SUFFIX)
 SCRATCH_NEAR ?= 97.3 44.0
 scratch-spares: scripts/scratch_spares.tcl $(FLOW_HOME)/hold_wires.tcl
 	@test -f $(FLOW_FINAL)/$(FLOW_TOP).odb || { echo "scratch-spares: $(FLOW_FINAL)/$(FLOW_TOP).odb is missing"; exit 1; }

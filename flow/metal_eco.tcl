@@ -67,6 +67,7 @@ proc find_signal_pin {inst pin line} {
 # One edit a line: net NAME, connect CELL PIN NET, disconnect CELL PIN, and the base-layer edits resize CELL MASTER
 # and move CELL X Y (um), which change no metal alone and need ECO_FORCE=1
 set edits {}
+set argument_counts [dict create net 1 connect 3 disconnect 2 resize 2 move 3]
 set channel [open $::env(ECO_PATCH)]
 set number 0
 foreach line [split [read $channel] \n] {
@@ -75,9 +76,8 @@ foreach line [split [read $channel] \n] {
   if {![llength $words]} {
     continue
   }
-  set arguments [dict create net 1 connect 3 disconnect 2 resize 2 move 3]
   set command [lindex $words 0]
-  if {![dict exists $arguments $command] || [llength $words] != [dict get $arguments $command] + 1} {
+  if {![dict exists $argument_counts $command] || [llength $words] != [dict get $argument_counts $command] + 1} {
     close $channel
     eco_error "line $number of $::env(ECO_PATCH) is not an edit: $line"
   }
@@ -93,10 +93,9 @@ if {![llength $edits]} {
 }
 
 # START DATABASE
-set corners {SS FF}
-read_corner_libraries $corners
 read_db $::env(ECO_START)
-set_flow_parasitics
+set_routing_layers -signal $::env(FLOW_MIN_ROUTING_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER) \
+  -clock $::env(FLOW_MIN_CLOCK_LAYER)-$::env(FLOW_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 file mkdir $final_dir
 write_def $eco_dir/start.def
@@ -128,7 +127,7 @@ global_route -start_incremental
 
 set touched {}
 set used_spares {}
-set held {}
+set lifted {}
 foreach edit $edits {
   set arguments [lassign $edit line command]
   switch $command {
@@ -152,7 +151,7 @@ foreach edit $edits {
       foreach object [list $inst $old [expr {$command eq "connect" ? $net : "NULL"}]] {
         if {$object ne "NULL" && [$object isDoNotTouch]} {
           $object setDoNotTouch 0
-          lappend held $object
+          lappend lifted $object
         }
       }
       if {$old ne "NULL"} {
@@ -186,7 +185,7 @@ foreach edit $edits {
     }
   }
 }
-foreach object [lsort -unique $held] {
+foreach object [lsort -unique $lifted] {
   $object setDoNotTouch 1
 }
 
@@ -247,20 +246,29 @@ if {[llength $changes]} {
 # REROUTE OF TOUCHED NETS
 # Only the touched nets are left regular for the router, and every other net is held as special wiring. Without that,
 # its first pass took up every net of the block and passed 10 GB on 4 threads. Nets that an earlier attempt of this
-# patch found with a pin without access are rerouted as well.
-set access_file $eco_dir/access_nets.txt
-set access_nets {}
-if {[file exists $access_file]} {
-  set channel [open $access_file]
-  set access_nets [split [string trim [read $channel]] \n]
+# patch freed are left regular too: a net with a pin without access loses its wire, and a neighbour of a spacing
+# marker keeps it.
+set freed_file $eco_dir/freed_nets.txt
+set freed {}
+if {[file exists $freed_file]} {
+  set channel [open $freed_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [regexp -all -inline {\S+} $line] name reason
+    dict set freed $name $reason
+  }
   close $channel
 }
 set destroyed 0
-set free {}
-foreach name [concat [dict keys $touched] $access_nets] {
+set free $touched
+dict for {name reason} $freed {
   dict set free $name 1
+}
+dict for {name value} $free {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $touched $name] || [dict get $freed $name] eq "pin_access"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
@@ -268,12 +276,19 @@ foreach name [concat [dict keys $touched] $access_nets] {
 set channel [open $eco_dir/patched_nets.txt w]
 puts $channel [join [lsort [concat [dict keys $touched] $removed]] \n]
 close $channel
-puts "metal_eco: wires of $destroyed nets destroyed, [llength $access_nets] of them for pin access"
+puts "metal_eco: wires of $destroyed nets destroyed, [dict size $freed] nets freed by earlier attempts"
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 set held [hold_wires $free]
 
-# The router can stop on a pin without an access point (DRT-1231). The pin's net is written to a list, and the next
-# attempt, in a new session, reroutes it too.
+proc free_net {name reason message} {
+  set channel [open $::freed_file a]
+  puts $channel "$name $reason"
+  close $channel
+  eco_error "$message, net $name is routed again by the next attempt"
+}
+
+# The router can stop on a pin without an access point (DRT-1231). The pin's net is freed, and the next attempt, in a
+# new session, reroutes it too.
 set route_log $eco_dir/detailed_route.log
 utl::teeFileBegin $route_log
 set failed [catch {detailed_route -output_drc $eco_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]
@@ -289,10 +304,7 @@ if {$failed} {
   set split [string last / $pin_name]
   set inst [find_inst [string range $pin_name 0 [expr {$split - 1}]] -]
   set net_name [[[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet] getName]
-  set channel [open $access_file a]
-  puts $channel $net_name
-  close $channel
-  eco_error "$pin_name has no access point, net $net_name is routed again by the next attempt"
+  free_net $net_name pin_access "$pin_name has no access point"
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations != 0} {
@@ -305,32 +317,6 @@ if {[llength $changes] && !$force} {
 }
 
 # FINAL FILES
-# Written ahead of extraction, which drops the router's patches from the database
 write_def $final_dir/$top.def
 write_verilog -remove_cells [physical_only_masters] $final_dir/$top.v
 write_db $final_dir/$top.odb
-
-# TIMING
-set parasitics [load_timing $corners $::env(FLOW_SDC) $eco_dir/$top.spef]
-utl::teeFileBegin $eco_dir/timing.rpt
-puts "$top metal ECO [file tail $::env(ECO_PATCH)], mode func, parasitics $parasitics"
-puts [format "%-6s %12s %12s %12s %12s" corner setup_wns setup_tns hold_wns hold_tns]
-foreach corner $corners {
-  set figures {}
-  foreach side {-max -min} {
-    lappend figures [sta::worst_slack $side -scene $corner] [sta::total_negative_slack $side -scene $corner]
-  }
-  puts [format "%-6s %12.1f %12.1f %12.1f %12.1f" $corner {*}$figures]
-}
-puts "(ps)"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach name [lsort [dict keys $touched]] {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
-    continue
-  }
-  puts "\n== paths through $name"
-  report_checks -through $net -scenes SS -path_delay max -format end
-  report_checks -through $net -scenes FF -path_delay min -format end
-}
-utl::teeFileEnd

@@ -127,7 +127,7 @@ def read_list(path):
     if not path:
         return set()
     with open(path) as handle:
-        return {line.strip() for line in handle if line.strip()}
+        return {line.split()[0] for line in handle if line.strip()}
 
 
 def main():
@@ -135,7 +135,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--patched", required=True, help="nets that the patch changed, one a line")
-    parser.add_argument("--access", help="nets rerouted for a pin without access, one a line")
+    parser.add_argument("--freed", help="nets that the stage let the router take up beyond the patch, one a line")
     parser.add_argument("--out", required=True, help="list of the changes")
     parser.add_argument("--force", action="store_true", help="report changed cells without failing")
     args = parser.parse_args()
@@ -143,7 +143,7 @@ def main():
     before = read_statements(args.before)
     after = read_statements(args.after)
     patched = read_list(args.patched)
-    access = read_list(args.access)
+    freed = read_list(args.freed)
     lines = []
     failures = []
 
@@ -163,7 +163,7 @@ def main():
     # SIGNAL WIRING
     old_nets = before["NETS"]
     new_nets = after["NETS"]
-    counts = {"patched": 0, "access": 0, "other": 0}
+    counts = {"patched": 0, "freed": 0, "other": 0}
     clock_others = 0
     others = []
     for name in sorted(old_nets.keys() | new_nets.keys()):
@@ -173,19 +173,19 @@ def main():
             failures.append(f"net {name} changed its connections but is not in the patch")
         if wiring_items(old[1]) == wiring_items(new[1]):
             continue
-        kind = "patched" if name in patched else "access" if name in access else "other"
+        kind = "patched" if name in patched else "freed" if name in freed else "other"
         counts[kind] += 1
         if kind == "other":
             others.append(name)
             clock_others += old[2] or new[2]
         lines.append(f"NET {name}: wiring changed ({kind}{', clock' if old[2] or new[2] else ''})")
     print(f"compare_def_wiring: {len(old_nets)} nets before, {len(new_nets)} after; wiring changed on "
-          f"{counts['patched']} of {len(patched)} patched nets, {counts['access']} nets without pin access and "
+          f"{counts['patched']} of {len(patched)} patched nets, {counts['freed']} of {len(freed)} freed nets and "
           f"{counts['other']} other nets ({clock_others} of them clock nets)")
     if others:
         print(f"compare_def_wiring: other nets rerouted, first ones: {' '.join(others[:10])}")
     print(f"FIGURE nets_rerouted_patched {counts['patched']}")
-    print(f"FIGURE nets_rerouted_beyond_patch {counts['other'] + counts['access']}")
+    print(f"FIGURE nets_rerouted_beyond_patch {counts['other'] + counts['freed']}")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
