@@ -107,8 +107,13 @@ wires of every touched net are destroyed, and ``global_route -end_incremental`` 
 Every other net is then held. It is made special for the detailed route, with its own shapes as special wires, and
 its wire and guides are set aside and put back afterwards. The router then works on the touched nets alone.
 Without that, its first pass took up every net of the block and passed 10 GB on 4 threads, and the release 1.1
-ECO of the 1 GHz grade peaked at 13.7 GB on 8. A stop on a pin without an access point (DRT-1231) lists the pin's
-net, and the next attempt reroutes it too, at most three in all.
+ECO of the 1 GHz grade peaked at 13.7 GB on 8. The router keeps only default spacing to special wiring, and on the spare layout it
+left a corner spacing on M3 between a new wire and a held net, which its own checker in the same session did not see
+either. A second session therefore reads the final database, in which every net is regular again, and runs the
+router's checker over the guides of the routed nets and 2 um around them. A marker between a routed net and a held
+one frees the held net, which keeps its wire and is left regular in the next attempt, so the router can mend both
+sides. A stop on a pin without an access point (DRT-1231) frees the pin's net in the same way, with its wire
+destroyed. There are at most three attempts. The second session also writes the timing report.
 
 The stage stops when:
 
@@ -117,12 +122,13 @@ The stage stops when:
 * a touched net is left with two drivers, or with loads and no driver;
 * a net has the name of a cell;
 * a cell changed its master, place, orientation or status, or was added or removed, and ``ECO_FORCE`` is not 1;
-* the router leaves a violation (the database is then written as ``malaita_eq_violations.odb``).
+* the router leaves a violation (the database is then written as ``malaita_eq_violations.odb``);
+* the checker finds a marker on a routed net with no other net to free, or a third attempt still frees one.
 
 ``scripts/compare_def_wiring.py`` then compares the start DEF with the final DEF. It fails on any changed cell, pin
-or supply wire, and prints how many nets changed their wiring, split into patched nets, nets rerouted for pin access,
-and other nets (``FIGURE nets_rerouted_beyond_patch``). The session ends with an extracted timing report of both
-corners and the worst paths through each touched net, in ``timing.rpt``.
+or supply wire, and prints how many nets changed their wiring, split into patched nets, freed nets and other nets
+(``FIGURE nets_rerouted_beyond_patch`` counts the last two). ``timing.rpt`` gives the extracted timing of both corners
+and the worst paths through each touched net.
 
 Sign-off
 --------
@@ -140,8 +146,9 @@ compares with ``build/flow/synth/malaita_eq.v`` and needs the resynthesised RTL 
 Limits
 ------
 
-* A held net is a special net to the router, so a new wire keeps only the default spacing to it. The clock nets'
-  double spacing is not kept towards new wires.
+* A held net is a special net to the router, so a new wire keeps only the default spacing to it. The checker
+  session finds what the technology LEF's rules forbid, but the clock nets' double spacing is not kept towards new
+  wires.
 * The router rewrites the pins' access points as it ends, and crashed on those that the released database kept
   for pins of held nets. The stage removes them all, so the final database holds access points for the patched
   nets' pins only. A later detailed route computes them afresh.

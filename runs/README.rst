@@ -168,6 +168,26 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,845 (67,235 cells)
      - ``release_1_1.rst``
+   * - metal-only ECO trial, inverter pair, release 1.1 with scratch spares
+     - ``861ab14``
+     - metal ECO, seven sign-off checks PASS, frozen among them
+     - +48.1
+     - 0
+     - +6.4 (FF)
+     - -
+     - 0
+     - 8,858
+     - ``metal_eco_trial.rst``
+   * - metal-only ECO trial, inverter pair, spare layout with renamed nets
+     - ``76d708a``
+     - metal ECO, the same seven checks PASS
+     - +53.3
+     - 0
+     - +6.6 (FF)
+     - -
+     - 0
+     - 8,870
+     - ``metal_eco_trial.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -179,4 +199,6 @@ recorded in ``power_grid.rst``, ``clock_balance.rst``, ``route_eco.rst``,
 ``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``. The views of
 the release and their check are in ``views_check.rst``, and the repeatability of
 the layout in ``repeatability.rst``. The 1 GHz grade's trial, its failing
-endpoints by class and their fixes are in ``release_1_1.rst``.
+endpoints by class and their fixes are in ``release_1_1.rst``. The metal-only
+ECO stage and its trials, with the bad resize that frozen fails, are in
+``metal_eco_trial.rst``.
