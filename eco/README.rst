@@ -26,10 +26,10 @@ open.
    * - Manifest
      - ``build/flow/spares/spares.txt``, one line a spare: name, master, x and y in um, orientation
 
-A tie net must not take its tie cell's name. A Verilog module has one name space for nets and cells, so the netlist
-that OpenROAD writes then declares the name twice, and Yosys stops on it in sign-off's structure, equiv and frozen
-checks (``Cannot add cell `\spare_c0_tie0' because a signal with the same name was already created``). The ECO stage
-stops on such a net before it routes.
+A tie net must not take its tie cell's name, nor may any other net take a cell's. A Verilog module has one name
+space for nets and cells, so the netlist that OpenROAD writes then declares the name twice, and Yosys stops on it in
+sign-off's structure, equiv and frozen checks (``Cannot add cell `\spare_c0_tie0' because a signal with the same
+name was already created``). The ECO stage stops on such a net before it routes.
 
 Patches
 -------
@@ -79,6 +79,10 @@ Running the stage
    make metal-eco ECO_PATCH=eco/NAME.eco            # 900 MHz grade, from build/flow/final
    make metal-eco ECO_PATCH=eco/NAME.eco GRADE=1g   # 1 GHz grade, from build/flow_1g/final
 
+On a layout without spares, ``make scratch-spares`` puts one cluster (a tie cell, two ``INVx1`` and a ``NAND2x1``)
+into the RVT fill of a copy of ``build/flow/final``, near ``SCRATCH_NEAR`` (um), and writes it with its manifest to
+``build/scratch_spares``. ``ECO_START`` and ``ECO_SPARES`` then point the stage at it.
+
 The stage copies the start database into ``build/flow/metal_eco/NAME/start`` under the flow's lock, and writes
 ``build/flow/metal_eco/NAME/final`` (database, DEF and netlist). The released final folder is read and never
 written, and no flow stage is rebuilt for it: a missing start database stops the stage.
@@ -105,15 +109,17 @@ written, and no flow stage is rebuilt for it: a missing start database stops the
 The round follows the routed ECO of the flow. ``global_route -start_incremental`` comes ahead of the edits, the
 wires of every touched net are destroyed, and ``global_route -end_incremental`` gives new guides to those nets.
 Every other net is then held. It is made special for the detailed route, with its own shapes as special wires, and
-its wire and guides are set aside and put back afterwards. The router then works on the touched nets alone.
-Without that, its first pass took up every net of the block and passed 10 GB on 4 threads, and the release 1.1
-ECO of the 1 GHz grade peaked at 13.7 GB on 8. The router keeps only default spacing to special wiring, and on the spare layout it
-left a corner spacing on M3 between a new wire and a held net, which its own checker in the same session did not see
-either. A second session therefore reads the final database, in which every net is regular again, and runs the
-router's checker over the guides of the routed nets and 2 um around them. A marker between a routed net and a held
-one frees the held net, which keeps its wire and is left regular in the next attempt, so the router can mend both
-sides. A stop on a pin without an access point (DRT-1231) frees the pin's net in the same way, with its wire
-destroyed. There are at most three attempts. The second session also writes the timing report.
+its wire and guides are set aside and put back afterwards. The router then works on the touched nets alone. Without
+that, its first pass took up every net of the block and passed 10 GB on 4 threads, and the release 1.1 ECO of the
+1 GHz grade peaked at 13.7 GB on 8.
+
+The router keeps only default spacing to special wiring, and on the spare layout it left a corner spacing on M3
+between a new wire and a held net, which its own checker in the same session did not see either. A second session
+therefore reads the final database, in which every net is regular again, and runs the router's checker over the
+guides of the routed nets and 2 um around them. A marker between a routed net and a held one frees the held net,
+which keeps its wire and is left regular in the next attempt, so the router can mend both sides. A stop on a pin
+without an access point (DRT-1231) frees the pin's net in the same way, with its wire destroyed. There are at most
+three attempts. The second session also writes the timing report.
 
 The stage stops when:
 

@@ -280,13 +280,6 @@ puts "metal_eco: wires of $destroyed nets destroyed, [dict size $freed] nets fre
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 set held [hold_wires $free]
 
-proc free_net {name reason message} {
-  set channel [open $::freed_file a]
-  puts $channel "$name $reason"
-  close $channel
-  eco_error "$message, net $name is routed again by the next attempt"
-}
-
 # The router can stop on a pin without an access point (DRT-1231). The pin's net is freed, and the next attempt, in a
 # new session, reroutes it too.
 set route_log $eco_dir/detailed_route.log
@@ -304,7 +297,10 @@ if {$failed} {
   set split [string last / $pin_name]
   set inst [find_inst [string range $pin_name 0 [expr {$split - 1}]] -]
   set net_name [[[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet] getName]
-  free_net $net_name pin_access "$pin_name has no access point"
+  set channel [open $freed_file a]
+  puts $channel "$net_name pin_access"
+  close $channel
+  eco_error "$pin_name has no access point, net $net_name is routed again by the next attempt"
 }
 set violations [drt::detailed_route_num_drvs]
 if {$violations != 0} {

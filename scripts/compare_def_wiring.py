@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
@@ -88,7 +87,7 @@ def wiring_items(wiring):
             point = None
             index += 2
             continue
-        if token in ("TAPER",):
+        if token == "TAPER":
             index += 1
             continue
         if token in ("TAPERRULE", "STYLE", "MASK"):
@@ -109,8 +108,8 @@ def wiring_items(wiring):
             index = close + 1
             continue
         if token == "RECT":
-            values = [int(value) for value in wiring[index + 2:index + 6]]
-            items.append(f"R {layer} {point[0] + values[0]} {point[1] + values[1]} {point[0] + values[2]} {point[1] + values[3]}")
+            x1, y1, x2, y2 = [int(value) for value in wiring[index + 2:index + 6]]
+            items.append(f"R {layer} {point[0] + x1} {point[1] + y1} {point[0] + x2} {point[1] + y2}")
             index += 7
             continue
         if token == "VIRTUAL":
