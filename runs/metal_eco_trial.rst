@@ -4,8 +4,8 @@ Metal-only ECO trial
 The metal-only ECO stage (``flow/metal_eco.tcl``, ``eco/README.rst``) was tried with the inverter pair of
 ``eco/trial_inverter_pair.eco`` and the bad resize of ``eco/trial_bad_resize.eco``, first on a copy of release 1.1's
 final database (900 MHz grade) with one scratch cluster of spares, then on the final database of the layout with
-real spare clusters (64 clusters, 1,216 cells in its manifest, final stage of 16:38, copied at 17:20). Every run used
-4 threads, and sign-off ran with ``-j 2``.
+real spare clusters (64 clusters, 1,216 cells in its manifest), copied from that build's final stage as it stood.
+Every run used 4 threads, and sign-off ran with ``-j 2``.
 
 Release 1.1 with scratch spares
 -------------------------------
@@ -80,7 +80,7 @@ Results
 -------
 
 The stage at ``76d708a`` gave these figures. On release 1.1 it wrote a final DEF equal in every cell, pin and wire to
-the one that the first sign-off run read.
+the one that the first sign-off run read, and so did the stage at ``29da65b``.
 
 .. list-table::
    :header-rows: 1
