@@ -104,7 +104,7 @@ written, and no flow stage is rebuilt for it: a missing start database stops the
      - 1 lets base-layer edits through, for testing only
    * - ``ECO_THREADS``
      - 4
-     - threads of the session
+     - threads of the OpenROAD runs
 
 The round follows the routed ECO of the flow. ``global_route -start_incremental`` comes ahead of the edits, the
 wires of every touched net are destroyed, and ``global_route -end_incremental`` gives new guides to those nets.
@@ -114,12 +114,12 @@ that, its first pass took up every net of the block and passed 10 GB on 4 thread
 1 GHz grade peaked at 13.7 GB on 8.
 
 The router keeps only default spacing to special wiring, and on the spare layout it left a corner spacing on M3
-between a new wire and a held net, which its own checker in the same session did not see either. A second session
+between a new wire and a held net, which its own checker in the same run did not see either. A second OpenROAD run
 therefore reads the final database, in which every net is regular again, and runs the router's checker over the
 guides of the routed nets and 2 um around them. A marker between a routed net and a held one frees the held net,
 which keeps its wire and is left regular in the next attempt, so the router can mend both sides. A stop on a pin
 without an access point (DRT-1231) frees the pin's net in the same way, with its wire destroyed. There are at most
-three attempts. The second session also writes the timing report.
+three attempts. The second run also writes the timing report.
 
 The stage stops when:
 
@@ -153,7 +153,7 @@ Limits
 ------
 
 * A held net is a special net to the router, so a new wire keeps only the default spacing to it. The checker
-  session finds what the technology LEF's rules forbid, but the clock nets' double spacing is not kept towards new
+  run finds what the technology LEF's rules forbid, but the clock nets' double spacing is not kept towards new
   wires.
 * The router rewrites the pins' access points as it ends, and crashed on those that the released database kept
   for pins of held nets. The stage removes them all, so the final database holds access points for the patched

@@ -281,7 +281,7 @@ global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
 set held [hold_wires $free]
 
 # The router can stop on a pin without an access point (DRT-1231). The pin's net is freed, and the next attempt, in a
-# new session, reroutes it too.
+# new OpenROAD run, reroutes it too.
 set route_log $eco_dir/detailed_route.log
 utl::teeFileBegin $route_log
 set failed [catch {detailed_route -output_drc $eco_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]

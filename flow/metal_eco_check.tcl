@@ -23,7 +23,7 @@ set free [dict merge $patched [read_names $eco_dir/freed_nets.txt]]
 
 # SPACING TO HELD NETS
 # The router missed a corner spacing on M3 between a new wire and a held net, which sign-off found, and its checker
-# missed it too in the routing session. This session's checker sees every net as regular, and runs over the guides
+# missed it too in the routing run. This run's checker sees every net as regular, and runs over the guides
 # of the nets that were routed and 2 um around them. A marker on such a net frees the other net for the next
 # attempt. Markers between other objects are the checker's own at the window's edge and stood before the patch.
 set margin [$block micronsToDbu 2]

@@ -67,8 +67,8 @@ The first run on it (stage at ``861ab14``) routed clean by the router's count, b
            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _009306_ and eco_scan_link at 46.395 92.441 um
 
 The new wire's patch on M3 came within 18 nm of a via of the held net ``_009306_``. The router keeps only default
-spacing to special wiring, and ``drt::check_drc`` in the routing session missed the marker as well, while the same
-call in a fresh session found it in 7 s. The stage now ends with a second session that runs the checker over the
+spacing to special wiring, and ``drt::check_drc`` in the routing run missed the marker as well, while the same
+call in a fresh OpenROAD run found it in 7 s. The stage now ends with a second run that runs the checker over the
 routed nets' guides with every net regular, and frees the other net of each marker for the next attempt. On the
 second attempt the router left ``_009306_`` as it was and lengthened its own patch (``RECT ( -9 17 9 32 )`` for
 ``( -9 17 9 28 )``)::
