@@ -23,6 +23,8 @@ open.
      - ``spare_c<cluster>_<index>``
    * - Tie cell
      - ``spare_c<cluster>_tie<k>``
+   * - Tie net
+     - ``spare_c<cluster>_low<k>``
    * - Manifest
      - ``build/flow/spares/spares.txt``, one line a spare: name, master, x and y in um, orientation
 

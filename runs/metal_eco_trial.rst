@@ -4,7 +4,8 @@ Metal-only ECO trial
 The metal-only ECO stage (``flow/metal_eco.tcl``, ``eco/README.rst``) was tried with the inverter pair of
 ``eco/trial_inverter_pair.eco`` and the bad resize of ``eco/trial_bad_resize.eco``, first on a copy of release 1.1's
 final database (900 MHz grade) with one scratch cluster of spares, then on the final database of the layout with
-real spare clusters (64 clusters, 1,216 cells in its manifest), copied from that build's final stage as it stood.
+real spare clusters (64 clusters, 1,216 cells in its manifest), copied from the final stage of release 1.2's first
+trial build (commit ``966d485``, ``runs/release_1_2.rst``) as it stood.
 Every run used 4 threads, and sign-off ran with ``-j 2``.
 
 Release 1.1 with scratch spares
