@@ -5,10 +5,9 @@ Malaita-EQ is delivered as a hardened block for flat placement in the baseband
 of the handset chip. It runs on one clock, ``clk``, at 900 MHz, or at 1 GHz in
 the 1 GHz grade (section 1 GHz grade), takes despread samples on its west edge
 and gives LLRs on its east edge. These notes give what the top level must
-connect, meet and allow for. Figures come from the release run of version 1.1
-at commit ``effbeef`` (``runs/release_1_1.rst``), its databases and its views
-as built by ``make views`` and read by ``make view-check``. The 900 MHz grade's
-figures there equal those of version 1.0.1 (``runs/release_1_0_1.rst``).
+connect, meet and allow for. Figures come from the release run of version 1.2
+at commit ``79bb440`` (``runs/release_1_2.rst``), its databases and its views
+as built by ``make views`` and read by ``make view-check``.
 
 Views
 -----
@@ -139,28 +138,26 @@ with flat timing of the shift mode, which also times ``scan_en``:
      - Setup slack, model minus flat (ps)
      - Hold slack, model minus flat (ps)
    * - func, SS
-     - -3.2 to -1.8
-     - -2.2 to -1.1
+     - -3.6 to -1.6
+     - -2.6 to -0.7
    * - func, FF
-     - -2.6 to -1.6
-     - -2.4 to -1.4
+     - -2.8 to -1.1
+     - -2.9 to -1.3
    * - shift, SS
-     - -3.2 to -1.8
-     - -2.2 to -1.1
+     - -3.6 to -1.6
+     - -2.6 to -0.7
    * - shift, FF
-     - -2.6 to -1.6
-     - -2.4 to -1.4
+     - -2.8 to -1.1
+     - -2.9 to -1.3
 
-The shift rows come from the final database of the release 1.1 run, with the
-views rebuilt by the scripts of commit ``6c15dd6`` (``runs/views_check.rst``,
-section Shift mode models). That rebuild gave func models equal to the
-released ones byte for byte.
+These are the 900 MHz grade's. The 1 GHz grade's lie within 1.2 to 3.6 ps
+(setup) and 0.7 to 3.0 ps (hold) at both corners (``runs/release_1_2.rst``).
 
 Both sets time the block with ``scan_en`` free, so the func models also carry
-the arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 1.5 ns of
-setup at SS and cannot change within a 900 MHz cycle. In func mode the top must
-hold it at 0 by case analysis, and it is timed against the 10 ns test clock in
-the shift mode (section Modes and scan). The arcs of the two sets agree to
+the arcs of ``scan_en`` and the scan ports. ``scan_en`` needs about 0.5 ns of
+setup at SS, and the block times it against the 10 ns test clock only. In func
+mode the top must hold it at 0 by case analysis, and it is timed against the
+10 ns test clock in the shift mode (section Modes and scan). The arcs of the two sets agree to
 0.006 ps, since the block has no latch, no falling-edge register and no
 multicycle path, so that no port arc depends on the period. The sets differ in
 their library names and in the mode whose flat timing the view check holds
@@ -212,11 +209,11 @@ Supplies
 
 The top connects VDD and VSS to the block's M9 straps, at least once per strap
 and preferably with its own M9 or higher mesh lying on them. The block's own
-static drop is 2.68% of the supply (18.7 mV, on VSS) with 3 mW for each SRAM and
-the straps held at the supply, which leaves 0.3% of the 3% budget to the grid
+static drop is 2.24% of the supply (15.7 mV, on VSS) with 3 mW for each SRAM and
+the straps held at the supply, which leaves 0.76% of the 3% budget to the grid
 and bumps above the block. The worst node lies at the SRAM clock buffers of the
-survivor banks (x 133.1 um, y 135.5 um), so the top's straps should reach the
-block's north-east corner. The block draws 46.9 mW in the sustained workload,
+survivor banks (x 133.1 um, y 131.8 um), so the top's straps should reach the
+block's north-east corner. The block draws 46.3 mW in the sustained workload,
 35.7 mW of it in the SRAMs.
 
 Clock
@@ -241,73 +238,73 @@ the block's derates.
      - FF late max
    * - every register and SRAM
      - 7,146
-     - 239.8
-     - 307.0
-     - 329.4
-     - 144.7
-     - 187.2
-     - 211.3
+     - 221.7
+     - 285.1
+     - 313.0
+     - 134.4
+     - 174.1
+     - 215.4
    * - registers of ``din_valid``, ``din_tag``, ``din_i``, ``din_q``
      - 19
-     - 269.2
-     - 314.2
-     - 314.7
-     - 172.4
-     - 200.0
-     - 200.4
+     - 247.1
+     - 289.3
+     - 304.2
+     - 158.1
+     - 183.8
+     - 195.4
    * - register of ``din_ready``
      - 1
-     - 266.2
-     - 310.5
-     - 310.5
-     - 172.1
-     - 199.2
-     - 199.2
+     - 243.9
+     - 283.9
+     - 283.9
+     - 154.3
+     - 178.3
+     - 178.3
    * - registers of ``dout_valid``, ``dout_llr``
      - 6
-     - 266.6
-     - 310.3
-     - 312.8
-     - 171.6
-     - 199.3
-     - 199.7
+     - 256.4
+     - 300.1
+     - 300.8
+     - 168.3
+     - 196.0
+     - 196.4
    * - register of ``dout_ready``
      - 1
-     - 266.7
-     - 309.5
-     - 309.5
-     - 171.6
-     - 198.0
-     - 198.0
+     - 256.4
+     - 299.5
+     - 299.5
+     - 168.4
+     - 195.7
+     - 195.7
    * - first register of ``rst_n``
      - 1
-     - 257.4
-     - 297.2
-     - 297.2
-     - 161.5
-     - 185.2
-     - 185.2
+     - 237.5
+     - 275.2
+     - 275.2
+     - 147.9
+     - 170.5
+     - 170.5
    * - first flops of the scan chains
      - 16
-     - 247.7
-     - 311.6
-     - 319.1
-     - 156.2
-     - 192.5
-     - 204.0
+     - 227.6
+     - 280.1
+     - 289.8
+     - 140.7
+     - 171.7
+     - 191.2
    * - last flops of the scan chains
      - 16
-     - 254.5
-     - 313.0
-     - 321.1
-     - 156.5
-     - 193.2
-     - 208.9
+     - 224.6
+     - 283.3
+     - 297.2
+     - 139.1
+     - 174.5
+     - 191.6
 
 All times are in ps. A top tree should deliver ``clk`` to the pin about
-307 ps (SS) or 187 ps (FF) ahead of its own registers' clock to balance the
-block's mean arrival. Within the block the port registers sit within 10 ps of
-the mean, so one latency serves every interface. Sign-off measures 44.2 ps of
+285 ps (SS) or 174 ps (FF) ahead of its own registers' clock to balance the
+block's mean arrival. Within the block the port registers sit within 15 ps of
+the mean, so one latency serves every interface. Sign-off measures 43.0 ps of
 skew over the block's registers.
 
 Port budgets
@@ -315,7 +312,7 @@ Port budgets
 
 The block was closed to the budgets below. They count from the block's mean
 register clock arrival, which the delivered SDC stands in for with one
-register's clock pin (306.2 ps late and 258.8 ps early at SS, 186.5 and 160.2
+register's clock pin (287.1 ps late and 236.6 ps early at SS, 178.9 and 150.2
 ps at FF). The top must meet the other side of each budget. An input delay is
 the latest time after the clock edge at which the top's data may arrive at the
 pin, and an output delay is the time that the top's path from the pin to its
@@ -348,8 +345,10 @@ capturing register takes, its setup included.
 
 Every input is registered before any logic and every output leaves a flop.
 The clock uncertainty (30 ps setup, 8 ps hold) is the block's own, and the top
-applies its own on its side. Hold at the block's ports had at least 9.3 ps of
-slack at SS and 3.1 ps at FF (``scan_in[9]``) in the view check's flat timing.
+applies its own on its side. Hold at the block's ports has at least 51.4 ps of
+slack at SS (``rst_n``) and 17.5 ps at FF (``din_q[5]``) in the view check's flat
+timing. Each chain's first flop takes ``scan_in`` through two hold buffers, so
+the scan inputs hold by at least 29.1 ps at FF.
 
 Decoder stop rule
 -----------------
@@ -440,8 +439,7 @@ passes the clock while ``scan_en`` is high.
   10 ns or more later, and raise ``scan_en`` again after it. Each change of
   ``scan_en`` must reach the pin at most 4,000 ps after the clock edge at the
   block's registers, and not before that edge. At-speed capture is not
-  supported, because ``scan_en`` takes about 1.7 ns at SS to reach the last of
-  its sinks.
+  supported, since ``scan_en`` is timed against the 10 ns test clock only.
 * ``rst_n`` does not act during shift, since the reset is synchronous and
   reaches the flops only through their functional input.
 
@@ -457,13 +455,13 @@ shift mode and ``make scan-enable-report``:
    * - Sinks
      - 7,217 (7,139 scan flop SE pins, 78 clock-gate test enables)
    * - Buffers in the tree
-     - 574
+     - 307
    * - Worst slew at a sink, worst fanout of a tree net
-     - 94.1 ps, 18
+     - 245.0 ps, 49
    * - Setup slack of paths from ``scan_en`` (SS, FF)
-     - +4,149.5 ps, +4,971.8 ps
+     - +5,196.4 ps, +5,539.3 ps
    * - Hold slack of paths from ``scan_en`` (SS, FF)
-     - +60.8 ps, +19.6 ps
+     - +72.8 ps, +19.7 ps
 
 Spare cells
 -----------
@@ -562,23 +560,23 @@ later build.
      - 10 ns, 4,000 ps budgets
      - 10 ns, 4,000 ps budgets
    * - Budget reference, late and early at SS, FF (ps)
-     - 306.2 and 258.8, 186.5 and 160.2
-     - 325.1 and 276.5, 197.7 and 170.7
+     - 287.1 and 236.6, 178.9 and 150.2
+     - 309.2 and 258.3, 188.1 and 159.9
    * - Mean register clock arrival, SS and FF (ps)
-     - 307.0, 187.2
-     - 326.6, 198.9
+     - 285.1, 174.1
+     - 308.3, 187.8
    * - Least port hold slack in flat timing, SS and FF (ps)
-     - 9.3, 3.1
-     - 3.7, 8.3
+     - 51.4, 17.5
+     - 52.8, 16.3
    * - Static IR drop, with full SRAM load at the grade's clock
-     - 2.68% (3 mW an SRAM)
-     - 2.10% (3.34 mW an SRAM)
-   * - Power on the workload, leakage
-     - 46.9 mW, 0.81 mW
-     - 51.7 mW, 0.81 mW
+     - 2.24% (3 mW an SRAM)
+     - 2.19% (3.34 mW an SRAM)
+   * - Power on the workload, leakage at TT
+     - 46.3 mW, 0.79 mW
+     - 51.8 mW, 0.79 mW
 
 The top must meet the 1 GHz grade's budgets from its own mean clock arrival,
-which sits about 20 ps later than the 900 MHz grade's at SS, because the
+which sits about 23 ps later than the 900 MHz grade's at SS, because the
 trees of the two layouts differ.
 
 Known limits
@@ -594,8 +592,11 @@ Known limits
   with low wire RC at FF (scan hops between neighbouring flops, SRAM pin nets)
   and clock skew under wire variation are not checked. The 30 ps setup and
   8 ps hold uncertainty and the remaining slack are the only cover for them.
-* Hold inside the block is at least 6.4 ps at FF. Flat timing at a top level
-  has read 4 to 6 ps worse than a block alone on this kit.
+* Hold inside the block is at least 7.2 ps at FF (10.2 ps in the 1 GHz grade).
+  Flat timing at a top level has read 4 to 6 ps worse than a block alone on
+  this kit.
+* Setup slack at SS is +28.0 ps in both grades, since the leakage stage spends
+  what lies above that on RVT cells. A fix in metal only cannot resize cells.
 * The GDS has no metal fill. The kit's rule deck has no density rule and the
   platform gives no fill pattern. The SRAMs are empty cells in the GDS, since
   the kit provides them as abstracts only.

@@ -168,6 +168,36 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,845 (67,235 cells)
      - ``release_1_1.rst``
+   * - release 1.2 trial, 900 MHz grade, spares and two BUFx2 a chain
+     - ``966d485``
+     - final and views; sign-off could not read the netlist (nets named like cells)
+     - +53.3
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - -
+     - ``release_1_2.rst``
+   * - release 1.2, 900 MHz grade, clean clone, ``make signoff``
+     - ``79bb440``
+     - final and views, SIGNOFF PASS
+     - +28.0
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 8,870 (68,392 cells)
+     - ``release_1_2.rst``
+   * - release 1.2, 1 GHz grade, same clone, ``make signoff GRADE=1g``
+     - ``79bb440``
+     - final and views, SIGNOFF PASS
+     - +28.0
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 8,894 (68,366 cells)
+     - ``release_1_2.rst``
    * - metal-only ECO trial, inverter pair, release 1.1 with scratch spares
      - ``861ab14``
      - metal ECO, seven sign-off checks PASS, frozen among them
@@ -199,6 +229,7 @@ recorded in ``power_grid.rst``, ``clock_balance.rst``, ``route_eco.rst``,
 ``ci_time.rst`` and, for the RTL after freeze, ``rtl_freeze.rst``. The views of
 the release and their check are in ``views_check.rst``, and the repeatability of
 the layout in ``repeatability.rst``. The 1 GHz grade's trial, its failing
-endpoints by class and their fixes are in ``release_1_1.rst``. The metal-only
+endpoints by class and their fixes are in ``release_1_1.rst``. Release 1.2's trial, the spare plan, the leakage
+stage and its attempts are in ``release_1_2.rst`` and ``leakage_recovery.rst``. The metal-only
 ECO stage and its trials, with the bad resize that frozen fails, are in
 ``metal_eco_trial.rst``.

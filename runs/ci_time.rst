@@ -39,3 +39,8 @@ bench), ``.ci/run`` in a clean clone of ``effbeef`` with an empty ``HOME`` passe
 an otherwise idle machine. Global placement took 504 s of it, synthesis 120 s, and the bench checks of both grades
 ran beside them (mutants 242 s). An earlier run of the same commit, beside both grades' sign-off runs, passed in
 1,078 s.
+
+With the spare stage ahead of global placement, ``.ci/run`` in a clean clone of ``79bb440`` with an empty ``HOME``
+passed in 17 minutes 41 seconds (1,061 s) while the release 1.2 run of both grades took the machine's other cores.
+The CI endpoint check reports the spare flops' tied clock pins as left out
+(``spare pins left out: Warning: There are 64 unclocked register/latch pins.``) and passes.

@@ -111,3 +111,32 @@ each SPEF carries the time it was written (``*DATE``), and the two mode SDCs tha
 macros' derate pairs in an order that changes from run to run (the same six lines). Synthesis gave the same netlist at
 1000 ps and 1111 ps, so the two grades' databases are equal up to the scan stage and part at global placement, which
 is timing-driven.
+
+Release 1.2 adds two stages, the spares ahead of global placement and the leakage swap between the ECO and the final
+stage. On the 900 MHz grade's release build of ``79bb440`` every one of the 16 stages was run a second time from its
+input database (``make repeat-<stage>`` for each stage of ``make repeat-check``, while the release's later stages and
+sign-off ran beside it), and each gave the release build's output. The DEF digests of the stages that later ones read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Both runs
+   * - synthesis (netlist)
+     - ``3ea901d6...``, the netlist of releases 1.0.1 and 1.1
+   * - spares
+     - ``258b1cb5...``
+   * - global placement
+     - ``d7aea2dc...``
+   * - detailed placement
+     - ``e6f8d1ef...``
+   * - clock tree
+     - ``7bac292a...``
+   * - global route
+     - ``93e3ac2e...``
+   * - detailed route and ECO
+     - ``8760e030...`` (the ECO changed nothing)
+   * - leakage swap and final
+     - ``ecdaaa9e...``
+
+The 1 GHz grade's stages were not repeated in this release.

@@ -5,33 +5,33 @@ malaita_eq,bench_peak_beats_per_cycle,0.962
 malaita_eq,bench_peak_llrs_per_cycle,0.914
 malaita_eq,bench_peak_msps,900.1
 malaita_eq,bench_sustained_msps,298.2
-malaita_eq,cell_area_um2,8857.35
+malaita_eq,cell_area_um2,8870.14
 malaita_eq,core_area_um2,23835.6
 malaita_eq,die_area_um2,25565.2
 malaita_eq,excepted_endpoints,0
 malaita_eq,exceptions,1
-malaita_eq,hold_slack_ns,0.006427
+malaita_eq,hold_slack_ns,0.007248
 malaita_eq,period_ns,1.111
-malaita_eq,power_mw,46.9075
-malaita_eq,setup_slack_ns,0.048119
+malaita_eq,power_mw,46.3153
+malaita_eq,setup_slack_ns,0.028018
 malaita_eq,synth_cells,64417
 malaita_eq,timed_endpoints,37383
-malaita_eq,wire_length_um,319311
+malaita_eq,wire_length_um,318562
 malaita_eq_1g,bench_beats_after_stop,2
 malaita_eq_1g,bench_cycles,20411
 malaita_eq_1g,bench_peak_beats_per_cycle,0.962
 malaita_eq_1g,bench_peak_llrs_per_cycle,0.914
 malaita_eq_1g,bench_peak_msps,1000
 malaita_eq_1g,bench_sustained_msps,331.3
-malaita_eq_1g,cell_area_um2,8844.83
+malaita_eq_1g,cell_area_um2,8894.14
 malaita_eq_1g,core_area_um2,23835.6
 malaita_eq_1g,die_area_um2,25565.2
 malaita_eq_1g,excepted_endpoints,0
 malaita_eq_1g,exceptions,1
-malaita_eq_1g,hold_slack_ns,0.008265
+malaita_eq_1g,hold_slack_ns,0.010232
 malaita_eq_1g,period_ns,1
-malaita_eq_1g,power_mw,51.7192
-malaita_eq_1g,setup_slack_ns,0.035648
+malaita_eq_1g,power_mw,51.8333
+malaita_eq_1g,setup_slack_ns,0.028003
 malaita_eq_1g,synth_cells,64417
 malaita_eq_1g,timed_endpoints,37383
-malaita_eq_1g,wire_length_um,320348
+malaita_eq_1g,wire_length_um,318486

@@ -42,4 +42,5 @@ with open(sys.argv[2], "w") as out:
         if inst.getMaster().isBlock():
             out.write(line("macro", inst.getBBox()))
     for inst in cells:
-        out.write(line(unit.get(inst.getName(), "other"), inst.getBBox()))
+        kind = "spare" if inst.getName().startswith("spare_c") else unit.get(inst.getName(), "other")
+        out.write(line(kind, inst.getBBox()))

@@ -5,6 +5,7 @@ COLOURS = {
     "die": 0xffffff, "macro": 0x808080, "u_ingress": 0x1f77b4, "u_sample_buffer": 0x17becf, "u_context": 0x9edae5,
     "u_fir": 0xd62728, "u_branch_metric": 0xff7f0e, "u_acs": 0x2ca02c, "u_lms": 0x98df8a, "u_survivor": 0x9467bd,
     "u_traceback": 0xc5b0d5, "u_egress": 0x8c564b, "u_reset": 0xe377c2, "u_enable": 0xe377c2, "other": 0xbcbd22,
+    "spare": 0x000000,
 }
 
 layout = pya.Layout()

@@ -12,99 +12,110 @@ outline with the same pins: `malaita_eq` at 900 MHz and `malaita_eq_1g` at
 
 <img src="doc/images/malaita_eq_final.png" alt="Routed design, cells coloured by unit" width="450">
 
-Released layout of the 900 MHz grade (`make picture`, from the final database
-of the release run at `effbeef`; the 1 GHz grade's is
+Released layout of the 900 MHz grade (the picture scripts of `make picture`,
+which mark the spares since release 1.2's records, on the final database of the
+release run at `79bb440`; the 1 GHz grade's is
 `doc/images/malaita_eq_1g_final.png`): FIR red, branch metrics orange, ACS dark green, LMS light green,
-traceback lilac, egress brown, ingress and sample buffer blue, macros grey
+traceback lilac, egress brown, ingress and sample buffer blue, spare cells black, macros grey
 (context SRAM north-west, sample buffer south-west, survivor banks north-east
 with their pins facing west).
 
 ## Targets
 
-Version 1.1 is signed off in both grades. The figures come from its release
+Version 1.2 is signed off in both grades. The figures come from its release
 run, `make signoff` and `make signoff GRADE=1g` in one clean clone of commit
-`effbeef` with an empty `build/` (`runs/release_1_1.rst`), which ended SIGNOFF
-PASS at `malaita_eq` and at `malaita_eq_1g` with the list of open items
-(`tb/pending`) empty, and from the project's own checks on the same databases.
-The 900 MHz grade's figures equal those of release 1.0.1.
+`79bb440` with an empty `build/` (`runs/release_1_2.rst`), which ended SIGNOFF
+PASS at `malaita_eq` and at `malaita_eq_1g`, and from the project's own checks
+on the same databases. The list of open items (`tb/pending`) holds one row of
+the project's own, the leakage cut, which falls short of the 30% asked for
+(section Status).
 
 ### 900 MHz grade, `malaita_eq`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +48.1 ps, TNS 0, extracted, both modes | sign-off `slack` |
-| Hold | 8 ps uncertainty, at SS and FF | +6.4 ps (FF), +18.6 ps (SS) | sign-off `slack` |
+| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +28.0 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +7.2 ps (FF), +18.5 ps (SS) | sign-off `slack` |
+| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 17.5 ps (FF, `din_q[5]`), 51.4 ps (SS, `rst_n`); `scan_in` 29.1 ps (FF) | `make view-check` |
 | Despreader port | input 445 ps, `din_ready` output 445 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
-| Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 24.7 ps | sign-off `slack`, `clocks` |
+| Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 24.6 ps | sign-off `slack`, `clocks` |
 | Reset | input 555 ps | met | sign-off `slack` |
-| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +4,149.5 ps (SS), hold +19.6 ps (FF), 7,217 sinks, worst slew 94.1 ps | sign-off `slack`, `make scan-enable-report` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,196.4 ps (SS), hold +19.7 ps (FF), 7,217 sinks, worst slew 245.0 ps | sign-off `slack`, `make scan-enable-report` |
 | Peak rate | one symbol per enabled cycle, 900 Msym/s | 900.1 Msym/s over 3,000 cycles inside a 5,000-symbol packet | bench run `long_packet`, sign-off `goals` |
 | Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 298.2 Msym/s | bench run `workload` |
 | Stop bound | at most 4 LLRs after `dout_ready` falls | 2 | bench, every run |
 | Die area | at most 25,566 um2 | 25,565 um2, die 182.304 x 140.234 um fixed in the floorplan stage | sign-off `placement`, `goals` |
-| Utilization | 54% at 1.3:1 when the outline was fixed | 54.54% at the floorplan, 56.9% after routing | `scripts/check_floorplan.py`, sign-off `placement` |
-| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 31.0%, RVT 69.0% of 67,343 cells) | `scripts/vt_share.py` |
+| Utilization | 54% at 1.3:1 when the outline was fixed | 54.54% at the floorplan, 57.0% after routing, spares included | `scripts/check_floorplan.py`, sign-off `placement` |
+| Spare cells | for fixes in metal only | 1,088 spares and 128 tie cells in 64 clusters (1.78% of 68,392 cells, 131.6 um2), every cell within 12.2 um of a spare | `make spare-report` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 3.3%, RVT 96.7% of 68,392 cells) | `scripts/vt_share.py` |
+| Leakage | 30% below release 1.1's 0.814 mW at TT | 0.788 mW at TT (-3.3%), 0.919 mW at SS (-20.4%); open item | sign-off `power`, `make leakage-report` |
 | Signal routing | M1 to M7, grid on M8 and M9 | M2 to M7, nothing on M8 or M9, no router violation | sign-off `routing` |
-| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.68% (18.7 mV, VSS) | sign-off `ir` |
-| Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz | `scripts/scan_shift.py` on the final database |
-| DRC | no class of marker beyond a stock block's | none judged (15,557 markers in 13 stock classes) | sign-off `drc` |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.24% (15.7 mV, VSS) at `clkbuf_sram_3` | sign-off `ir` |
+| Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz, spare flops on none | `scripts/scan_shift.py` on the final database |
+| DRC | no class of marker beyond a stock block's | none judged (15,690 markers in 14 stock classes) | sign-off `drc` |
 | LVS | clean | clean (metal traced to the cell pins, the kit has no LVS deck) | sign-off `lvs` |
-| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; models 1.1 to 3.2 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check` |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check` |
 
-Clock skew at the registers is 44.2 ps by sign-off and 49.9 ps at SS by
-`make clock-report`. Power is 46.9 mW on the workload, 35.7 mW of it in the
+Clock skew at the registers is 43.0 ps by sign-off and 47.8 ps at SS by
+`make clock-report`. Power is 46.3 mW on the workload, 35.7 mW of it in the
 macros. Figures that touch the SRAMs are estimates, because their timing and
 power views are typical only, and both corners use one set of extraction rules
 (`doc/integration.rst`).
 
 ### 1 GHz grade, `malaita_eq_1g`
 
-The same RTL, floorplan, pins, macro placement, power grid and flow, with the
-constraints `constraints/malaita_eq_1g.func.sdc`, which differ from the 900 MHz
-grade's in the period and the port budgets only. Rows not given here are as in
-the 900 MHz table: the requirements stand for both grades.
+The same RTL, floorplan, pins, macro placement, power grid, spare cells and
+flow, with the constraints `constraints/malaita_eq_1g.func.sdc`, which differ
+from the 900 MHz grade's in the period and the port budgets only. Rows not
+given here are as in the 900 MHz table: the requirements stand for both grades.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1000 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +35.6 ps, TNS 0, extracted, both modes | sign-off `slack` |
-| Hold | 8 ps uncertainty, at SS and FF | +8.3 ps (FF, after 2 ECO hold buffers), +10.6 ps (SS) | sign-off `slack` |
+| Clock | 1000 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +28.0 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +10.2 ps (FF), +34.0 ps (SS) | sign-off `slack` |
+| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 16.3 ps (FF, `rst_n`), 52.8 ps (SS, `rst_n`); `scan_in` 24.2 ps (FF) | `make view-check GRADE=1g` |
 | Despreader port | input 400 ps, `din_ready` output 400 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
-| Decoder port | output 650 ps, `dout_ready` input 650 ps | met; port register skew 24.6 ps | sign-off `slack`, `clocks` |
+| Decoder port | output 650 ps, `dout_ready` input 650 ps | met; port register skew 23.0 ps | sign-off `slack`, `clocks` |
 | Reset | input 500 ps | met | sign-off `slack` |
-| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +4,121.7 ps (SS), hold +21.3 ps (FF), 7,217 sinks, worst slew 82.1 ps | sign-off `slack`, `make scan-enable-report` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,245.8 ps (SS), hold +22.6 ps (FF), 7,217 sinks, worst slew 250.9 ps | sign-off `slack`, `make scan-enable-report` |
 | Peak rate | one symbol per enabled cycle, at least 1000 Msym/s | 1000.0 Msym/s (`bench_peak_msps`) | bench run `long_packet`, sign-off `goals` |
 | Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 331.3 Msym/s | bench run `workload` |
 | Die area | the 900 MHz grade's outline, 182.304 x 140.234 um | the same; the LEF equals the 900 MHz grade's byte for byte | `make view-check GRADE=1g` |
-| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 31.1%, RVT 68.9% of 67,235 cells) | `scripts/vt_share.py` |
-| Static IR drop | at most 3% per rail, 3.34 mW per SRAM | 2.10% (14.7 mV) | sign-off `ir` |
-| DRC | no class of marker beyond a stock block's | none judged (15,619 stock markers) | sign-off `drc` |
-| Hand-off views | as the 900 MHz grade, with the grade's own models and SDC | all built into `build/flow_1g/views`; models 1.0 to 3.2 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check GRADE=1g` |
+| Spare cells | the 900 MHz grade's | the same list at the same places, every cell within 12.3 um of a spare | `make spare-report GRADE=1g` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 7.2%, RVT 92.8% of 68,366 cells) | `scripts/vt_share.py` |
+| Leakage | 30% below release 1.1's 0.814 mW at TT | 0.790 mW at TT (-2.9%), 0.946 mW at SS (-17.7%); open item | sign-off `power`, `make leakage-report` |
+| Static IR drop | at most 3% per rail, 3.34 mW per SRAM | 2.19% (15.3 mV, VSS) at `clkbuf_sram_3` | sign-off `ir` |
+| DRC | no class of marker beyond a stock block's | none judged (15,759 stock markers) | sign-off `drc` |
+| Hand-off views | as the 900 MHz grade, with the grade's own models and SDC | all built into `build/flow_1g/views`; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check GRADE=1g` |
 
-Clock skew at the registers is 41.1 ps by sign-off and 41.9 ps at SS by
-`make clock-report GRADE=1g`. Power is 51.7 mW on the workload, 39.7 mW of it
-in the macros; leakage is 0.81 mW in both grades. The trial of the grade, the
-failing endpoints by class at global route and what closed them are in
-`runs/release_1_1.rst`.
+Clock skew at the registers is 41.4 ps by sign-off and 67.2 ps at SS by
+`make clock-report GRADE=1g`. Power is 51.8 mW on the workload, 39.7 mW of it
+in the macros. The trial of the grade, the failing endpoints by class at global
+route and what closed them are in `runs/release_1_1.rst`.
 
 ## Status
 
-The block is signed off and released as version 1.1, in both grades. A rebuild from the
-committed files gives the same layout: `make repeat-check` runs every stage a
-second time from its input database and requires the same output
-(`runs/repeatability.rst`). What stays open:
+The block is signed off and released as version 1.2, in both grades, with
+spare cells in its base layers, so that later fixes can be made in metal only
+(`eco/README.rst`). A rebuild from the committed files gives the same layout:
+`make repeat-check` runs every stage a second time from its input database and
+requires the same output (`runs/repeatability.rst`). What stays open:
 
+* Leakage at TT fell by 3.3% (900 MHz) and 2.9% (1 GHz) from release 1.1, not by
+  the 30% asked for. The six SRAM views give 773.4 uW of the 0.79 mW, and the
+  standard cells now leak 12.1 and 14.9 uW, so no Vt choice can reach 30%. At SS
+  the cut is 20.4% and 17.7%. The row `leakage_recovery` in `tb/pending` and
+  `runs/leakage_recovery.rst` give the attempts.
 * A train of 1,000-symbol packets leaves at 0.914 LLRs a cycle, since each
   packet adds about 90 cycles that do not overlap the next (specification,
   section Throughput).
 * The mutant survivors are proved equal to the RTL at their units' ports by
   `make mutant-proofs`, three of them under input assumptions that the bench
   asserts but no proof covers (`runs/mutants.rst`).
-* FF hold is 6.4 ps inside the 900 MHz block and 8.3 ps inside the 1 GHz
-  block. In the view check's flat timing the least port hold slack is 3.1 ps
-  (FF) and 3.7 ps (SS) at `scan_in[9]` in the two grades, so a top level
-  should expect some hold repair on the scan inputs.
-* The IR drop hot spot of the 900 MHz grade (2.68%) sits at the SRAM clock
-  buffers of the survivor banks.
+* FF hold is 7.2 ps inside the 900 MHz block and 10.2 ps inside the 1 GHz
+  block. A top has read 4 to 6 ps worse than a block alone on this kit.
+* The leakage stage leaves setup at +28.0 ps in both grades, so a fix in metal
+  only has that margin at SS and no resizing to buy more.
 * DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
   deck, and its SRAMs are abstracts with typical views only.
 
@@ -133,12 +144,9 @@ The func models serve mission mode, with `scan_en` held at 0, and the shift
 models serve scan shift with `scan_en` high and stuck-at capture at 100 MHz
 (`doc/integration.rst`, section Timing models). Both are measured in flat
 timing of the routed block, with its OCV derates and a 2 ps guard band, and the
-view check holds each set to flat timing of its own mode. It finds the func
-models of release 1.1 more pessimistic than flat timing by 1.1 to 3.2 ps at
-every port and corner. The shift models, built by the scripts of commit
-`6c15dd6` from the release 1.1 databases, are more pessimistic by 1.1 to
-3.2 ps in the 900 MHz grade and 1.0 to 3.2 ps in the 1 GHz grade
-(`runs/views_check.rst`). Release 1.1 wrote the 1 GHz grade's
+view check holds each set to flat timing of its own mode. In the release run of
+1.2 it found both sets more pessimistic than flat timing by 0.7 to 3.6 ps at
+every port and corner in both grades (`runs/release_1_2.rst`). Release 1.1 wrote the 1 GHz grade's
 `views/malaita_eq.func.sdc` from the 900 MHz grade's constraints, with the
 1111 ps clock, and `make views GRADE=1g` now writes it from
 `constraints/malaita_eq_1g.func.sdc`. The GDS has no metal fill, since the kit
@@ -151,6 +159,7 @@ gives no density rule or fill pattern, and the SRAMs are empty cells in it.
 | 1.0 | `649f7a9` (records at `a0f470c`) | `runs/release_1_0.rst` |
 | 1.0.1 | `d06393a` | `runs/release_1_0_1.rst` |
 | 1.1 | `effbeef`, both grades | `runs/release_1_1.rst` |
+| 1.2 | `79bb440`, both grades, spare cells in the base layers | `runs/release_1_2.rst` |
 
 No release is tagged in the repository. A release is named by the commit that
 its release run checked out.
@@ -160,8 +169,8 @@ its release run checked out.
 The RTL was frozen at commit `c88a6f0` and changed once after that, at
 `ac674f9`, for the peak rate and for packets longer than 1,023 symbols. The
 reasons and the figures before and after are in `runs/rtl_freeze.rst`. A later
-change to `rtl/` needs a reason from a report, a review or a failing test. Release
-1.1 changed no RTL: both grades are built from the same files.
+change to `rtl/` needs a reason from a report, a review or a failing test.
+Releases 1.1 and 1.2 changed no RTL: both grades are built from the same files.
 
 ## Tools
 
@@ -187,7 +196,9 @@ The sign-off checks run on 6 cores beside the flow's 8, each sign-off run in a
 folder of its own. In a clean clone with an empty `HOME` the whole run took 9
 minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, 6
 minutes 56 seconds at `a74081c`, and 13 minutes 7 seconds at `effbeef`, with
-the 1 GHz grade's checks, on an otherwise idle machine (`runs/ci_time.rst`). `.ci/run` installs what it needs and calls it.
+the 1 GHz grade's checks, on an otherwise idle machine (`runs/ci_time.rst`).
+At `79bb440`, with the spare stage, it took 17 minutes 41 seconds beside the
+release run of both grades. `.ci/run` installs what it needs and calls it.
 
 ## Layout of the repository
 
