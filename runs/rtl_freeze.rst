@@ -117,3 +117,10 @@ Release 1.1
 
 The 1 GHz grade needed no RTL change: its failing endpoints at global route were all closed by the flow's sizing and
 buffering (``runs/release_1_1.rst``). Both grades of release 1.1 are built from the RTL of release 1.0.1.
+
+Release 1.2
+-----------
+
+Spare cells, the ``scan_in`` hold buffers, the clock buffer spread and the leakage stage are all made in the flow, so
+release 1.2 needed no RTL change either. ``git diff effbeef 79bb440 -- rtl/`` is empty, and both grades of release
+1.2 are built from the RTL of release 1.0.1.
