@@ -4,8 +4,8 @@ Malaita-EQ is the equalized BPSK data receiver of an 802.15.4ab UWB handset chip
 It takes despread complex samples on its west edge, shortens the channel with an
 8-tap complex FIR, runs a 16-state soft-output MLSE with decision-directed LMS
 channel tracking, and delivers one 6-bit LLR per symbol on its east edge. The
-block is hardened flat on ASAP7, with six SRAM macros and about 64,000 cells
-(7,139 scan flops), in two speed grades built from the same RTL into the same
+block is hardened flat on ASAP7, with six SRAM macros and about 68,000 cells
+(7,139 scan flops and 1,216 spare and tie cells), in two speed grades built from the same RTL into the same
 outline with the same pins: `malaita_eq` at 900 MHz and `malaita_eq_1g` at
 1 GHz (`make ... GRADE=1g`). Inside a packet it decides one symbol every cycle,
 900 or 1000 Msym/s, and packets may be up to 65,535 symbols long.
