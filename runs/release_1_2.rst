@@ -290,8 +290,9 @@ Repeatability
 
 Every stage of ``make repeat-check`` was run (``make repeat-<stage>``, the last two with ``-j2``) on the 900 MHz
 grade's release build, beside the release's own later stages and sign-off runs. All 16 stages, synthesis to the final stage with the new spare and leakage stages, gave the same output as the
-release build (``runs/repeatability.rst``). The 1 GHz grade's repeat check was not run. Its spare stage's output
-equals the 900 MHz grade's.
+release build (``runs/repeatability.rst``). For the 1 GHz grade only the two new stages were repeated, the spare
+stage (the 900 MHz grade's digest, ``258b1cb5...``) and the leakage stage (``2079b1c2...``), and both gave the release
+build's output.
 
 Run times
 ---------
@@ -349,7 +350,7 @@ Not checked, and weak points
   94 and 82 ps in 1.1. Its paths still meet setup by over 5 ns and hold by 19.7 ps at FF, and the slew is within the
   Liberty limits that sign-off's ``electrical`` check reads.
 * DRC ran on the windows that sign-off draws, not on the whole layout, in both grades.
-* The repeat check ran on the 900 MHz grade only.
+* The 1 GHz grade's repeat check covered its two new stages only.
 * The metal-only ECO stage was tried on the first trial build's layout, not on the release's (``runs/metal_eco_trial.rst``).
 * The figures that touch the SRAMs are estimates in both grades, since their views are typical only.
 

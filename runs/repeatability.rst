@@ -139,4 +139,6 @@ sign-off ran beside it), and each gave the release build's output. The DEF diges
    * - leakage swap and final
      - ``ecdaaa9e...``
 
-The 1 GHz grade's stages were not repeated in this release.
+On the 1 GHz grade's release build the two new stages were repeated: the spare stage gave ``258b1cb5...``, the
+900 MHz grade's digest, and the leakage stage ``2079b1c2...``, each equal to the release build. Its other stages were
+not repeated in this release.
