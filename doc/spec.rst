@@ -11,7 +11,9 @@ east edge. The block is hardened flat on ASAP7 at 900 MHz as the level
 The ports, the beat formats, framing, ordering and reset are given in the
 Malaita-EQ interface document. This document fixes the arithmetic, the data
 flow and the sizes that follow from it. The reference model implements every
-rule below, and the testbench compares the RTL against it bit for bit.
+rule below, and the testbench compares the RTL against it bit for bit. It
+describes release 1.3, and a rule that changed in that release names the ECO
+that brought it.
 
 Data flow
 ---------
@@ -281,8 +283,36 @@ Symbols below ``lo``, and below 0, are not output. Without the final
 competitors the last four symbols of every packet would have no tracer that
 disagrees with them and would always be given full confidence.
 
-**LLR.** The 6-bit LLR of symbol ``j`` is ``+(4 r[j] + 3)`` for ``b[j]`` = 0 and
-``-(4 r[j] + 3)`` for ``b[j]`` = 1, so it ranges over +-3 to +-31. LLRs leave in
+**LLR.** The 6-bit LLR of symbol ``j`` is coded in sign and magnitude
+(changed in release 1.3 by ECO 1). Bit 5 is the decided bit ``b[j]``, and bits
+4..0 are the magnitude ``4 r[j] + 3``, which ranges from 3 to 31, so a min-sum
+decoder reads the reliability without a negation. Bits 1 and 0 are always 1.
+Up to release 1.2 the LLR was the two's complement value ``+(4 r[j] + 3)`` for
+``b[j]`` = 0 and ``-(4 r[j] + 3)`` for ``b[j]`` = 1. The codes of ``b[j]`` = 0
+are the same in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``b[j]``
+     - ``r[j]``
+     - Code (release 1.3)
+     - Code (release 1.2)
+   * - 0
+     - 0 to 7
+     - ``03`` to ``1f``
+     - ``03`` to ``1f``
+   * - 1
+     - 0
+     - ``23``
+     - ``3d``
+   * - 1
+     - 7
+     - ``3f``
+     - ``21``
+
+The reversal buffer and the output FIFO still hold the two's complement value,
+and the egress output register turns it into sign and magnitude. LLRs leave in
 symbol order within a packet, and packets in arrival order.
 
 **Reversal.** Segment ``g`` is decided into half ``g mod 2`` of the reversal
