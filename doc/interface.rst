@@ -3,7 +3,8 @@ Malaita-EQ interface
 
 This is what the despreader, the decoder and the test logic see at the ports of
 ``malaita_eq``, and what the registers behind them do. A transfer, an LLR and a
-reset are counted in rising edges of ``clk``.
+reset are counted in rising edges of ``clk``. The document describes release
+1.3, and a rule that changed in that release names the ECO that brought it.
 
 Ports
 -----
@@ -56,7 +57,8 @@ Ports
      - out
      - 6
      - east
-     - signed LLR, positive for bit 0
+     - LLR in sign and magnitude, bit 5 the decided bit (changed in release 1.3
+       by ECO 1)
    * - ``dout_ready``
      - in
      - 1
@@ -92,6 +94,16 @@ decoder takes every presented LLR. ``dout_ready`` asks the block to stop. It is
 registered once at the east edge, and the output register loads every cycle:
 ``dout_valid`` becomes 1 only when the registered ``dout_ready`` is high and an
 LLR is waiting. A presented LLR is therefore never repeated.
+
+``dout_llr[5]`` is the decided bit and ``dout_llr[4:0]`` the magnitude
+``4 r + 3`` of its reliability ``r`` (0 to 7), so the codes of bit 0 run from 3
+to 31 and those of bit 1 from 35 to 63, in steps of 4 (changed in release 1.3 by
+ECO 1). Up to release 1.2 the port gave the two's complement value, negative
+for bit 1. The codes of bit 0 are unchanged, and those of bit 1 differ in bits
+4 to 1. ``dout_llr[1]`` and ``dout_llr[0]`` are now both constant 1, where
+release 1.2 held only ``dout_llr[0]`` constant. Both stay on the port, since
+the pins of the released layout are frozen. The Malaita-EQ specification,
+section Soft-output traceback, defines ``r`` and lists example codes.
 
 Counted from the first cycle in which ``dout_ready`` is low until it is high
 again, at most two LLRs are presented (the one already in the output register
