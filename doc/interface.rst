@@ -170,7 +170,8 @@ Beat formats
      - ``P[5:0]``, bits 15..10 of the next packet's length
    * - configuration command (tag 2)
      - opcode
-     - ``P[15:12]``: 1 context write, 2 register write, others ignored
+     - ``P[15:12]``: 1 context write, 2 register write, any other value an
+       unknown command, which is ignored (section Framing)
    * -
      - link (context write)
      - ``P[5:0]``
@@ -228,27 +229,36 @@ The ingress reads the beats in order and keeps one open packet at most.
   extension: its ``P[5:0]`` holds bits 15..10 of the length of the next
   packet-start beat.
 * A packet-start beat that follows a length extension directly, or with only
-  reserved beats between them, opens a packet of ``1024 E + L`` symbols, where
-  ``E`` is the extension and ``L`` its own length field. It opens nothing when
-  that sum is 0, and it never acts as an extension itself. A data or
-  configuration beat after an extension discards it. Packets are therefore 1 to
+  reserved beats and unknown commands between them, opens a packet of
+  ``1024 E + L`` symbols, where ``E`` is the extension and ``L`` its own length
+  field. It opens nothing when that sum is 0, and it never acts as an extension
+  itself. A data beat, a context write or a register write after an extension
+  discards it (changed in release 1.3 by ECO 1). Packets are therefore 1 to
   65,535 symbols long.
 * A data beat inside an open packet is one sample of it. The packet closes with
   its last sample.
-* A packet-start beat or any configuration beat that arrives before the open
-  packet has all its samples closes it at the samples received.
+* A packet-start beat, a context write or a register write that arrives before
+  the open packet has all its samples closes it at the samples received
+  (changed in release 1.3 by ECO 1).
 * A packet that closes with no samples produces no LLRs and no context access.
 * A data beat with no open packet is dropped.
 * A context write that is interrupted by a data or packet-start beat before its
   16th payload beat is discarded, and the interrupting beat is then read as
   usual. Reserved beats interrupt nothing.
-* A command beat with an unknown opcode closes an open packet like any
-  configuration beat and is then dropped.
+* A command beat with an unknown opcode is dropped like a reserved beat
+  (changed in release 1.3 by ECO 1). It closes no packet, discards no pending
+  length extension and interrupts nothing, so a stream can carry commands for
+  another block or from a newer source without losing data. It does not wait
+  for a configuration held in the staging register either. Up to release 1.2
+  such a beat closed an open packet and discarded a pending extension.
+* The 16 payload beats of a context write are not commands, whatever their
+  ``P[15:12]``, and are taken as payload.
 
 A zero-length packet-start beat followed directly by another packet-start beat
 lengthens the second packet by ``1024 E``. A source that sends zero-length
-headers as padding must keep their ``P[5:0]`` at 0 or put a data or
-configuration beat before the next header.
+headers as padding must keep their ``P[5:0]`` at 0 or put a data beat, a
+context write or a register write before the next header. Reserved beats and
+unknown commands do not separate them (changed in release 1.3 by ECO 1).
 
 The table lists the cases that the testbench runs.
 
@@ -279,6 +289,14 @@ The table lists the cases that the testbench runs.
      - extension discarded, packet of 4
    * - start(L=0, E=1), reserved, start(L=6), 1,030 data
      - packet of 1,030 symbols
+   * - start(L=80), 30 data, unknown command, 50 data
+     - packet of 80 symbols (added in release 1.3 by ECO 1)
+   * - start(L=0, E=1), unknown command, start(L=6), 1,030 data
+     - packet of 1,030 symbols (added in release 1.3 by ECO 1)
+   * - context write waiting in the staging register, start(L=100), 40 data,
+       unknown command, 60 data, register write waiting behind it
+     - packet of 100 symbols with the written context, register write applied
+       after it (added in release 1.3 by ECO 1)
 
 Ordering
 --------
