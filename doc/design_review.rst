@@ -7,8 +7,10 @@ failing case, and the plan was changed before the RTL was written. A second
 pass over the plan added R2-1 and R2-2. A third pass, over the walk schedule
 for one symbol a cycle and the length extension, added R3-1 to R3-8 before that
 RTL change. Its latencies were measured on the RTL of the time and run through
-cycle models of the bank loop and the reversal buffer. The last column names
-the test or run that covers each finding. Bench runs are named by their plusargs
+cycle models of the bank loop and the reversal buffer. The plan of release
+1.3, one metal-only ECO on the layout of release 1.2 in both grades, was
+reviewed in the same way against the released project and added R13-1 to
+R13-5. The last column names the test or run that covers each finding. Bench runs are named by their plusargs
 (``tb/README.rst``).
 
 .. list-table::
@@ -183,3 +185,52 @@ the test or run that covers each finding. Bench runs are named by their plusargs
        depend on the walk split only through the wording of the specification.
      - Specification and model updated.
      - runs ``lengths`` and ``nominal``
+   * - R13-1
+     - high
+     - Making every zero-length packet-start beat a length extension leaves no
+       way to send a packet whose length is a multiple of 1024. Such a packet
+       is an extension with E = 1 followed by a start beat with L = 0, and the
+       lengths case would have expected no LLRs for its 1024- and 2048-symbol
+       packets without failing, since its error-rate judge skips them.
+     - That framing change was dropped. The second fix of ECO 1 ignores a
+       command beat with an unknown opcode, and the zero-length rule stays.
+     - ECO 1 runs ``lengths`` (1024- and 2048-symbol packets decoded) and
+       ``framing`` (unknown-command rows)
+   * - R13-2
+     - high
+     - A patch that ties the D input of the ``dout_llr[1]`` flop high fails
+       ``equiv``. Synthesis of the patched RTL turns that output into a tie and
+       removes the registers behind it, so the layout's flops match nothing.
+     - The port buffer is driven from the tie-high net of ``dout_llr[0]``, and
+       the old bit-1 registers stay as unloaded logic on their chains.
+     - ``equiv`` and ``rtl`` of ``malaita_eq_eco1`` and ``malaita_eq_1g_eco1``
+   * - R13-3
+     - high
+     - The leakage stage left setup at +28 ps at SS, and two spare INVx1 2.3 um
+       away cost 29.3 ps in the trial. A patch point chosen for its logic alone
+       can fail timing, and a tapped net loads paths that no one counts as
+       touched.
+     - Patch points are chosen from each grade's slack, on the register side
+       where possible, and every touched or newly loaded endpoint is reported
+       before and after.
+     - endpoint table of ``runs/release_1_3.rst``; ``slack`` of both ECO
+       configurations
+   * - R13-4
+     - high
+     - The locked bench runs from the project's root and reads ``tests/cases``
+       there, so it never sees the ECO's cases, and the mutant draw cannot be
+       aimed at the patched lines.
+     - The ECO's bench, gate simulation, coverage and mutants run in the
+       patched copy, with ``tb/`` unpatched (make refuses a patch that touches
+       it). Each fix, reversed, is a fault that the bench must catch.
+     - ``faults`` and ``bench`` of both ECO configurations
+   * - R13-5
+     - medium
+     - The ECO stage wrote no GDS or views, the view check exempted only
+       ``dout_llr[0]`` from its arc check, and the first plan froze every
+       script.
+     - The ECO writes its own GDS and views, the view check takes its constant
+       pins from a list, and only the scripts that the base build reads stay
+       frozen.
+     - ``make eco-view-check``; the mask comparison; ``drc`` and ``lvs`` of
+       both ECO configurations

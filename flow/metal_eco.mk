@@ -2,7 +2,8 @@
 # make metal-eco ECO_PATCH=eco/NAME.eco applies the patch to a copy of the final database and writes
 # $(FLOW_BUILD)/metal_eco/NAME/final. ECO_FORCE=1 lets a base-layer edit through, for testing the frozen check only.
 ECO_PATCH ?=
-ECO_NAME := $(basename $(notdir $(ECO_PATCH)))
+# A grade's own patch eco/NAME_1g.eco builds the ECO NAME of that grade
+ECO_NAME := $(patsubst %$(GRADE_SUFFIX),%,$(basename $(notdir $(ECO_PATCH))))
 ECO_START ?= $(FLOW_FINAL)/$(FLOW_TOP).odb
 ECO_SPARES ?= $(FLOW_BUILD)/spares/spares.txt
 ECO_FORCE ?= 0

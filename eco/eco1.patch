@@ -1,3 +1,19 @@
+diff --git a/model/README.rst b/model/README.rst
+index fb49d72..db115cf 100644
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -7,8 +7,9 @@ decoder port. It is pure Python and is run from the repository root::
+ 
+    python3 -m model.cli STREAM.hex --taps 10 [--trace]
+ 
+-The output is one LLR a line as two hexadecimal digits, the 6-bit two's
+-complement value (``03`` is +3 and ``21`` is -31). With ``--trace`` every
++The output is one LLR a line as two hexadecimal digits, the 6-bit code with
++the decided bit in bit 5 and the magnitude in bits 4 to 0 (``03`` is +3 and
++``3f`` is -31). With ``--trace`` every
+ packet is listed with its link, length and settings, followed by one line a
+ symbol with the FIR input and output, the 32 branch metrics, the survivor word,
+ the best state, the table in force, the tentative bit, the LMS error and taps,
 diff --git a/model/malaita_eq_model.py b/model/malaita_eq_model.py
 index 0584ded..d202bfe 100644
 --- a/model/malaita_eq_model.py
@@ -172,6 +188,96 @@ index 114f55e..e174981 100644
  
  
  def test_cli_rejects_unparsed_line(tmp_path, capsys):
+diff --git a/rtl/eq_egress.sv b/rtl/eq_egress.sv
+index 0c940ec..867c03f 100644
+--- a/rtl/eq_egress.sv
++++ b/rtl/eq_egress.sv
+@@ -116,8 +116,14 @@ module eq_egress (
+     end
+   end
+ 
++  // The FIFO holds the reversal buffer's two's complement code. The port takes
++  // sign and magnitude, so the magnitude bits are turned back for a decided 1.
++  logic [5:2] fifo_word;
++
++  assign fifo_word = fifo[read_pointer][5:2];
++
+   always_ff @(posedge clk) begin
+-    dout_llr <= fifo[read_pointer];
++    dout_llr <= {fifo_word[5], fifo_word[4:2] ^ {3{fifo_word[5]}}, 2'b11};
+   end
+ 
+   fifo_bound: assert property (@(posedge clk) disable iff (reset) fifo_count <= 4'd8);
+diff --git a/rtl/eq_ingress.sv b/rtl/eq_ingress.sv
+index 65fa581..e27ba88 100644
+--- a/rtl/eq_ingress.sv
++++ b/rtl/eq_ingress.sv
+@@ -141,6 +141,7 @@ module eq_ingress (
+   logic payload_last;
+   logic register_stage;
+   logic extension_set;
++  logic beat_ignored;         // reserved beat or unknown command
+ 
+   assign payload_last = payload_index == 4'd15;
+ 
+@@ -156,6 +157,7 @@ module eq_ingress (
+     payload_write = 1'b0;
+     register_stage = 1'b0;
+     extension_set = 1'b0;
++    beat_ignored = 1'b0;
+ 
+     if (head_valid) begin
+       case (head_tag)
+@@ -196,15 +198,16 @@ module eq_ingress (
+               header_push_barrier = 1'b1;
+             end
+           end else begin
+-            packet_close = packet_open;
+             case (head_opcode)
+               OPCODE_CONTEXT: begin
++                packet_close = packet_open;
+                 if (!staging_full) begin
+                   beat_pop = 1'b1;
+                   collect_start = 1'b1;
+                 end
+               end
+               OPCODE_REGISTER: begin
++                packet_close = packet_open;
+                 if (!staging_full && header_room) begin
+                   beat_pop = 1'b1;
+                   register_stage = 1'b1;
+@@ -214,13 +217,15 @@ module eq_ingress (
+               end
+               default: begin
+                 beat_pop = 1'b1;
++                beat_ignored = 1'b1;
+               end
+             endcase
+           end
+         end
+ 
+-        default: begin
++        TAG_RESERVED: begin
+           beat_pop = 1'b1;
++          beat_ignored = 1'b1;
+         end
+ 
+       endcase
+@@ -255,12 +260,12 @@ module eq_ingress (
+   end
+ 
+   // LENGTH EXTENSION
+-  // Any beat other than a reserved one consumes a pending extension.
++  // Any beat other than a reserved one or an unknown command consumes a pending extension.
+ 
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       extension_valid <= 1'b0;
+-    end else if (beat_pop && head_tag != TAG_RESERVED) begin
++    end else if (beat_pop && !beat_ignored) begin
+       extension_valid <= extension_set;
+     end
+   end
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
 index 1d79554..d8dafa9 100644
 --- a/tests/gen_cases.py
