@@ -36,26 +36,25 @@ connect hold4835 A eco1_llr_4
 connect output3606 A net
 
 # UNKNOWN COMMANDS
-# _111112_ (AO21) gives a command beat while no context payload is expected, or a packet start, and every packet
-# close term reads it. Its command input now takes a command with a known opcode: _041955_ is the head beat's
-# command decode and _041973_ is high for an opcode other than 1 and 2.
-net eco1_command_n
-net eco1_known_command
-connect spare_c9_4 A _041955_
-connect spare_c9_4 Y eco1_command_n
-connect spare_c9_2 A eco1_command_n
+# _111112_ (AO21) gives (no context payload expected and a command) or a packet start, and every packet close term
+# reads it. Its first input moves from the staging_collect flop's QN to the NOR2 of that flop's true output
+# (_041962_) and _041973_, which is high for an opcode other than 1 and 2. The command decode on its second input
+# has 41 ps of setup slack at SS and is left alone: a first trial on the 900 MHz grade that loaded it cut that to
+# 24 ps, and a second one that read its buffered copy to 15 ps. Cluster 9 lies within 3 um of the gates that the
+# patch reads and drives.
+net eco1_idle_known
+connect spare_c9_2 A _041962_
 connect spare_c9_2 B _041973_
-connect spare_c9_2 Y eco1_known_command
-connect _111112_ A2 eco1_known_command
+connect spare_c9_2 Y eco1_idle_known
+connect _111112_ A1 eco1_idle_known
 
 # The extension's enable (_119443_) is the beat pop without a reserved beat. Its pop input is rebuilt from the
-# context write's pop term (_041972_ with _041965_) and the other pop terms (_041971_), so that an unknown command,
-# which is still popped, leaves a pending extension in place.
+# context write's pop term (_042746_, which is low in reset, when the extension is cleared anyway) and the other pop
+# terms (_041971_), so that an unknown command, which is still popped, leaves a pending extension in place.
 net eco1_context_pop_n
 net eco1_known_pop
-connect spare_c9_0 A _041972_
-connect spare_c9_0 B _041965_
-connect spare_c9_0 Y eco1_context_pop_n
+connect spare_c9_4 A _042746_
+connect spare_c9_4 Y eco1_context_pop_n
 connect spare_c9_1 A eco1_context_pop_n
 connect spare_c9_1 B _041971_
 connect spare_c9_1 Y eco1_known_pop
