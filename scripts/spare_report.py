@@ -53,9 +53,10 @@ def main():
     parser.add_argument("--manifest", required=True, help="the spare stage's list of spare cells")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a cell to a spare, um")
+    parser.add_argument("--patch", help="the layout patch of a metal-only ECO, whose spares may be connected")
     args = parser.parse_args()
 
-    for path in (args.odb, args.manifest):
+    for path in (args.odb, args.manifest) + ((args.patch,) if args.patch else ()):
         if not os.path.isfile(path):
             sys.exit(f"spare_report: {path} is missing")
     db = odb.dbDatabase.create()
@@ -74,6 +75,9 @@ def main():
     if not planned:
         sys.exit("spare_report: the manifest lists no spare")
 
+    patch = read_patch(args.patch) if args.patch else None
+    patch_cells, patch_nets = patch if patch else (set(), set())
+    used = {}
     spares = []
     for name, (master, x, y, orient) in sorted(planned.items()):
         inst = block.findInst(name)
@@ -89,22 +93,25 @@ def main():
             fail(f"spare {name} is {inst.getPlacementStatus()}, dont_touch {inst.isDoNotTouch()}")
         if "TIE" in master:
             continue
-        for iterm in inst.getITerms():
-            if iterm.getSigType() in ("POWER", "GROUND"):
-                continue
-            net = iterm.getNet()
-            if iterm.isOutputSignal():
-                if net is not None:
-                    fail(f"spare output {name}/{iterm.getMTerm().getName()} drives {net.getName()}")
-                continue
-            drivers = [other.getInst().getName() for other in (net.getITerms() if net else [])
-                       if other.isOutputSignal()]
-            if len(drivers) != 1 or drivers[0] not in planned or "TIE" not in planned[drivers[0]][0]:
-                fail(f"spare input {name}/{iterm.getMTerm().getName()} is not tied by a spare tie cell")
+        connections = spare_connections(inst, planned)
+        if patch is None:
+            for message in connections:
+                fail(message)
+        elif name not in patch_cells:
+            for message in connections:
+                fail(f"{message}, and the patch does not name {name}")
+        elif not connections:
+            fail(f"spare {name} is named by the patch but left unconnected")
+        else:
+            used[name] = inst
+            for message in used_spare_inputs(inst):
+                fail(message)
     extra = [inst.getName() for inst in block.getInsts()
              if inst.getName().startswith("spare_c") and inst.getName() not in planned]
     if extra:
         fail(f"{len(extra)} cells named as spares are not in the manifest, such as {extra[0]}")
+    if patch is not None:
+        used.update(used_ties(spares, planned, patch_cells, patch_nets))
 
     # TYPES, AREA AND LEAKAGE
     leakage = {corner: {} for corner in ("TT", "SS")}
@@ -160,11 +167,129 @@ def main():
     if worst[0] > args.reach:
         fail(f"{worst[1]} is {worst[0]:.2f} um from the nearest spare, beyond {args.reach} um")
 
+    # USED AND FREE SPARES
+    if patch is not None:
+        report_use(used, spares)
+
     if failures:
         print(f"spare_report: {len(failures)} failures")
         return 1
+    if patch is not None:
+        print(f"spare_report: all {len(planned)} spares in place, {len(used)} used by the patch and "
+              f"{len(spares) - len(used)} free")
+        return 0
     print(f"spare_report: all {len(planned)} spares in place")
     return 0
+
+
+# PATCH
+# The cells and nets that a layout patch names, in the edit language of the ECO stage
+EDIT_ARGUMENTS = {"net": 1, "connect": 3, "disconnect": 2, "resize": 2, "move": 3}
+
+
+def read_patch(path):
+    cells, nets = set(), set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] not in EDIT_ARGUMENTS or len(words) != EDIT_ARGUMENTS[words[0]] + 1:
+            sys.exit(f"spare_report: line {number} of {path} is not an edit: {line.rstrip()}")
+        if words[0] == "net":
+            nets.add(words[1])
+        else:
+            cells.add(words[1])
+        if words[0] == "connect":
+            nets.add(words[3])
+    if not cells:
+        sys.exit(f"spare_report: {path} names no cell")
+    return cells, nets
+
+
+# CONNECTIONS
+# A free spare has every input on a net that a spare tie cell drives and its outputs open
+def spare_connections(inst, planned):
+    messages = []
+    name = inst.getName()
+    for iterm in signal_pins(inst):
+        net = iterm.getNet()
+        if iterm.isOutputSignal():
+            if net is not None:
+                messages.append(f"spare output {name}/{iterm.getMTerm().getName()} drives {net.getName()}")
+            continue
+        drivers = [other.getInst().getName() for other in (net.getITerms() if net else [])
+                   if other.isOutputSignal()]
+        if len(drivers) != 1 or drivers[0] not in planned or "TIE" not in planned[drivers[0]][0]:
+            messages.append(f"spare input {name}/{iterm.getMTerm().getName()} is not tied by a spare tie cell")
+    return messages
+
+
+# Every input of a used spare needs a driver, a tie cell's or the logic's
+def used_spare_inputs(inst):
+    messages = []
+    for iterm in signal_pins(inst):
+        if iterm.isOutputSignal():
+            continue
+        net = iterm.getNet()
+        pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        if net is None:
+            messages.append(f"used spare input {pin} is open")
+        elif not any(other.isOutputSignal() for other in net.getITerms()) and not any(
+                port.getIoType() == "INPUT" for port in net.getBTerms()):
+            messages.append(f"used spare input {pin} is on {net.getName()}, which nothing drives")
+    return messages
+
+
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+# A tie cell is used when its net reaches a pin other than a spare's, which the patch must name by the tie or the net
+def used_ties(spares, planned, patch_cells, patch_nets):
+    used = {}
+    for inst in spares:
+        if "TIE" not in inst.getMaster().getName():
+            continue
+        for iterm in signal_pins(inst):
+            net = iterm.getNet()
+            if not iterm.isOutputSignal() or net is None:
+                continue
+            loads = [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in net.getITerms()
+                     if not other.isOutputSignal() and other.getInst().getName() not in planned]
+            loads += [port.getName() for port in net.getBTerms()]
+            if not loads:
+                continue
+            if inst.getName() in patch_cells or net.getName() in patch_nets:
+                used[inst.getName()] = inst
+            else:
+                others = f" and {len(loads) - 1} other pins" if len(loads) > 1 else ""
+                fail(f"spare tie {inst.getName()} drives {loads[0]}{others} beyond the spares, and the patch names "
+                     f"neither the tie nor {net.getName()}")
+    return used
+
+
+def report_use(used, spares):
+    print(f"{'cluster':>7s} {'spare':16s} {'master':24s} {'drives':32s} inputs")
+    for name in sorted(used, key=lambda name: (int(name.split("_")[1][1:]), name)):
+        inst = used[name]
+        outputs, inputs = [], []
+        for iterm in signal_pins(inst):
+            net = iterm.getNet()
+            if iterm.isOutputSignal():
+                if net is not None:
+                    loads = sum(1 for other in net.getITerms() if not other.isOutputSignal()) + len(net.getBTerms())
+                    outputs.append(f"{net.getName()} ({loads} loads)")
+            else:
+                inputs.append(f"{iterm.getMTerm().getName()}={net.getName() if net else 'open'}")
+        print(f"{name.split('_')[1][1:]:>7s} {name:16s} {inst.getMaster().getName():24s} "
+              f"{', '.join(outputs) or 'nothing':32s} {' '.join(inputs) or '-'}")
+    print(f"used spares {len(used)}")
+    total = Counter(inst.getMaster().getName() for inst in spares)
+    free = Counter(inst.getMaster().getName() for inst in spares if inst.getName() not in used)
+    print(f"{'cell':24s} {'free':>6s} {'of':>6s}")
+    for master_name in sorted(total):
+        print(f"{master_name:24s} {free[master_name]:6d} {total[master_name]:6d}")
+    print(f"{'total free':24s} {sum(free.values()):6d} {sum(total.values()):6d}")
 
 
 def is_tap(inst):
