@@ -55,12 +55,25 @@ if {[get_property $cell ref_name] ne $top} {
   error "check_views_top: the block did not link to its timing model"
 }
 # ARCS
-# Every pin but the clock needs an arc to the clock in the models, except dout_llr[0], which is constant
+# Every pin but the clock needs an arc to the clock in the models, except the constant outputs, which have none.
+# VIEWS_CONSTANT_OUTPUTS lists them, dout_llr[0] when it is not set.
+set constant_outputs [expr {[info exists ::env(VIEWS_CONSTANT_OUTPUTS)] ? $::env(VIEWS_CONSTANT_OUTPUTS) : {dout_llr[0]}}]
+set outputs {}
+foreach pin [get_pins u_block/*] {
+  if {[get_property $pin direction] eq "output"} {
+    lappend outputs [get_name $pin]
+  }
+}
+foreach name $constant_outputs {
+  if {$name ni $outputs} {
+    error "check_views_top: the constant output $name is no output pin of $top"
+  }
+}
 set clock [get_pins u_block/clk]
 set missing {}
 foreach pin [get_pins u_block/*] {
   set name [get_name $pin]
-  if {$pin eq $clock || $name eq {dout_llr[0]}} continue
+  if {$pin eq $clock || $name in $constant_outputs} continue
   if {![llength [get_timing_edges -from $clock -to $pin]]} {
     lappend missing $name
   }
