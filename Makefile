@@ -36,6 +36,9 @@ help:
 	@echo "mutant-proofs   formal proofs that the mutant survivors equal the RTL"
 	@echo "repeat-check    every flow stage run again from its input database, with the same output required"
 	@echo "metal-eco   a metal-only ECO: make metal-eco ECO_PATCH=eco/NAME.eco (eco/README.rst)"
+	@echo "eco-gds eco-views eco-view-check   GDS, views and view check of the ECO in build/flow/metal_eco/eco1"
+	@echo "eco-masks   the ECO's GDS against the released GDS, layer by layer; a change below M1 fails"
+	@echo "eco-spare-report   spares used by the ECO's patch and spares left free"
 
 # MODEL AND BENCH
 model-test:
@@ -74,6 +77,7 @@ ci: model-test signoff-ci grade-ci flow-ci early
 -include flow/route.mk
 -include flow/final.mk
 -include flow/metal_eco.mk
+-include flow/eco1_views.mk
 -include formal/formal.mk
 
 # After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read
