@@ -138,6 +138,58 @@ or supply wire, and prints how many nets changed their wiring, split into patche
 (``FIGURE nets_rerouted_beyond_patch`` counts the last two). ``timing.rpt`` gives the extracted timing of both corners
 and the worst paths through each touched net.
 
+GDS, views and checks
+---------------------
+
+``make eco-gds`` and ``make eco-views`` give an ECO the GDS and hand-off views of a release, made by the final
+stage's own rules, scripts and settings. They run in a second make whose build folder is the ECO's folder, since
+``flow/views.tcl`` and the view check's flat timing read the final database and write the views within the build
+folder. The GDS goes to ``build/flow/metal_eco/eco1/final/malaita_eq.gds`` and the views to
+``build/flow/metal_eco/eco1/views``. ``ECO_LAYOUT`` names another folder than ``eco1``, and ``GRADE=1g`` selects
+``build/flow_1g``. The final stage's rule is kept out of that make, so a missing ECO database stops the target and
+is never rebuilt from the routed database. The rules are in ``flow/eco1_views.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes in the ECO's folder
+     - Fails when
+   * - ``eco-gds``
+     - ``final/malaita_eq.gds``
+     - the GDS read back does not match the DEF
+   * - ``eco-views``
+     - ``views/``
+     - a view session stops
+   * - ``eco-view-check``
+     - ``views/check``, ``views/logs``
+     - a check of ``make view-check`` fails, or the abstract differs from the released one
+   * - ``eco-masks``
+     - ``masks.rpt``
+     - a layer other than M1 to M9 and V1 to V9 differs from the released GDS, or a GDS or layer can't be read
+   * - ``eco-spare-report``
+     - ``logs/spare_report.log``
+     - the spares in use do not match the patch, or a spare is lost, moved or resized
+
+The view check exempts the outputs in ``ECO_CONSTANT_OUTPUTS`` from the arc check, ``dout_llr[0]`` and
+``dout_llr[1]`` for ECO 1, while the base check exempts ``dout_llr[0]`` alone. The abstract obstructs every layer that
+the block occupies over the whole outline and carries only the frozen pins, so no metal patch shows in it. Each ECO's
+LEF must therefore equal its grade's released LEF byte for byte, and the 1 GHz ECO's must equal the 900 MHz ECO's, as
+the base grades' must.
+
+``scripts/compare_masks.py`` compares each layer and datatype of the two GDS files by an XOR in a deep shape store,
+which works cell by cell, and compares the texts by string and place. It lists every layer that differs with its
+XOR polygons and their area. M1 may change, since the router's pin access adds M1 shapes. V0 and every layer below
+M1 must not, nor may the outline, the cell boundaries or a layer that the kit does not name. On the 80 MB GDS of a
+grade it takes a few minutes.
+
+The spare report reads the patch in ``ECO_LAYOUT_PATCH`` (``eco/eco1.eco``, and ``eco/eco1_1g.eco`` for the 1 GHz
+grade), which must be the patch whose hash the ECO stage's signature holds. A spare that an edit names and that has
+left its free state (every input on a tie net, the output open) is used. The report lists the used spares by cluster
+with the nets that they drive and the nets on their inputs, and the free spares by type. It fails on a spare that is
+connected or untied without being named, on a named spare that is still free, on an open or undriven input of a used
+spare, and on a tie net that reaches a pin beyond the spares while the patch names neither the tie nor the net.
+
 Sign-off
 --------
 
@@ -148,8 +200,8 @@ netlist are not kept, since a fix changes function::
    signoff run signoff/malaita_eq_metal_eco.toml -D final=build/flow/metal_eco/NAME/final
 
 ``-D start=FOLDER`` names another start folder than ``build/flow/final``. After a change of function, ``equiv``
-compares with ``build/flow/synth/malaita_eq.v`` and needs the resynthesised RTL there. The stage writes no GDS, so
-``drc`` and ``lvs`` can't run on its folder yet.
+compares with ``build/flow/synth/malaita_eq.v`` and needs the resynthesised RTL there. The stage writes no GDS
+itself, and ``make eco-gds`` streams one into its final folder (section GDS, views and checks).
 
 Limits
 ------
