@@ -45,6 +45,14 @@ def layer_index(layout, key):
     return index if index is not None else layout.layer(db.LayerInfo(*key))
 
 
+# Layers drawn mostly in the top cell, such as the routing, are compared flat, in half the time of a deep XOR on M2.
+# Layers drawn in the cells are compared deep, in a tenth of the flat time on V0.
+def region(layout, top, index, store):
+    local = sum(cell.shapes(index).size() for cell in layout.each_cell())
+    iterator = top.begin_shapes_rec(index)
+    return db.Region(iterator) if 2 * top.shapes(index).size() > local else db.Region(iterator, store)
+
+
 def texts(layout, top, index):
     found = collections.Counter()
     iterator = top.begin_shapes_rec(index)
@@ -80,7 +88,8 @@ def main():
     print(f"compare_masks: {args.eco} against {args.base}, {len(keys)} layers, read in {time.time() - start:.0f} s")
 
     # LAYER BY LAYER
-    # Both sides go into one deep shape store, so the XOR works cell by cell and the standard cells are compared once
+    # Both sides of a deep XOR go into one shape store, which works cell by cell and compares the standard cells once.
+    # The XOR is flattened and merged, so that a difference counts once however the cells cut it.
     store = db.DeepShapeStore()
     store.threads = args.threads
     failures = []
@@ -92,9 +101,12 @@ def main():
         kind = "metal" if METAL_NAME.match(name) else "base"
         try:
             base_index, eco_index = layer_index(base, key), layer_index(eco, key)
-            base_region = db.Region(base_top.begin_shapes_rec(base_index), store)
-            eco_region = db.Region(eco_top.begin_shapes_rec(eco_index), store)
-            difference = base_region ^ eco_region
+            base_region = region(base, base_top, base_index, store)
+            eco_region = region(eco, eco_top, eco_index, store)
+            if base_region.is_deep() != eco_region.is_deep():
+                base_region = db.Region(base_top.begin_shapes_rec(base_index), store)
+                eco_region = db.Region(eco_top.begin_shapes_rec(eco_index), store)
+            difference = db.Region(list((base_region ^ eco_region).each())).merged()
             xor_count = difference.count()
             xor_area = difference.area() * base.dbu * base.dbu
             base_texts, eco_texts = texts(base, base_top, base_index), texts(eco, eco_top, eco_index)
