@@ -41,8 +41,8 @@ with 302 smaller buffers (BUFx2 to BUFx6f), up to 49 loads each. The new tree me
 slews of about 220 ps before routing. The spares are the trigger but not part of the tree. No spare is connected to it
 at any stage, but global placement's signatures in the two builds differ in its input alone: the script reads the
 spare database (``bfb18783...``) in place of the scan database (``b22a58a0...``), and synthesis and the scan swap gave
-the same outputs in both. The 1,216 fixed spare cells shifted the global placement (target density 0.64 against 0.63), and
-the repair's first buffer landed at the port.
+the same outputs in both. The 1,216 fixed spare cells shifted the global placement (target density 0.64 against
+0.63), and the repair's first buffer landed at the port.
 
 The global placement logs show the exchange in the rebuffer's last tenth of drivers, the ones nearest the inputs. At
 900 MHz the first timing-driven iteration read::
