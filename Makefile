@@ -78,6 +78,8 @@ ci: model-test signoff-ci grade-ci flow-ci early
 -include flow/final.mk
 -include flow/metal_eco.mk
 -include flow/eco1_views.mk
+-include flow/eco1.mk
+-include flow/eco1_checks.mk
 -include formal/formal.mk
 
 # After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read
@@ -105,6 +107,10 @@ floorplan-check: $(FLOW_BUILD)/place/malaita_eq.odb
 
 # The whole sign-off: every stage to GDS and the views, the command, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The project's checks run whatever the verdict.
+# The ECO of release 1.3 (flow/eco1_checks.mk) runs beside the base sign-off, from the base just built.
 signoff: final gds views
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
+
+signoff-base:
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) xprop scan-sim vt-share floorplan-check clock-report scan-enable-report spare-report leakage-report view-check mutant-proofs || status=1; exit $$status
+	  $(MAKE) -j1 xprop scan-sim vt-share floorplan-check clock-report scan-enable-report spare-report leakage-report view-check mutant-proofs || status=1; exit $$status
