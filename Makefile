@@ -36,6 +36,9 @@ help:
 	@echo "mutant-proofs   formal proofs that the mutant survivors equal the RTL"
 	@echo "repeat-check    every flow stage run again from its input database, with the same output required"
 	@echo "metal-eco   a metal-only ECO: make metal-eco ECO_PATCH=eco/NAME.eco (eco/README.rst)"
+	@echo "eco-root    the patched copy of ECO 1 in build/eco1/root, with its cases and model tests"
+	@echo "eco-synth   synthesis of ECO 1's patched RTL in that copy"
+	@echo "eco-signoff the sign-off run of ECO 1 in that copy, on the ECO's layout"
 
 # MODEL AND BENCH
 model-test:
@@ -74,6 +77,7 @@ ci: model-test signoff-ci grade-ci flow-ci early
 -include flow/route.mk
 -include flow/final.mk
 -include flow/metal_eco.mk
+-include flow/eco1.mk
 -include formal/formal.mk
 
 # After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read
