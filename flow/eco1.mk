@@ -16,7 +16,7 @@ ECO1_VIEWS := $(ECO1_LAYOUT_DIR)/views
 ECO1_LAYOUT := $(ECO1_FINAL)/$(FLOW_TOP).odb $(ECO1_FINAL)/$(FLOW_TOP).gds \
   $(patsubst $(FLOW_VIEWS)/%,$(ECO1_VIEWS)/%,$(FLOW_VIEW_FILES))
 
-.PHONY: eco-root eco-synth eco-signoff eco-ci repeat-eco1
+.PHONY: eco-root eco-synth eco-signoff eco-record eco-ci repeat-eco1
 
 # ECO ROOT
 # The signature holds the hash of every tracked file of the working tree and of the patch. It is rewritten only when
@@ -55,21 +55,25 @@ $(ECO1_VIEWS)/%:
 	@echo "eco-signoff: no make rule builds $@, which the view rules of eco1 write"; exit 1
 
 # The run judges the copy, with the ECO's layout and the base layout as ../../ from its root. SIGNOFF_FLAGS=--record
-# brings the rows of the ECO level that it wrote to the copy's runs/signoff.csv into the repository's, and leaves
-# every other row as it was.
+# then brings the ECO level's rows of the copy's runs/signoff.csv into the repository's.
+eco-signoff: $(ECO1_LAYOUT) $(ECO1_SYNTH)
+	@test -f $(FLOW_FINAL)/$(FLOW_TOP).odb || { echo "eco-signoff: the base database $(FLOW_FINAL)/$(FLOW_TOP).odb is missing"; exit 1; }
+	@status=0; (cd $(ECO1_ROOT) && $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=$$?; \
+	  $(if $(filter --record,$(SIGNOFF_FLAGS)),$(MAKE) --no-print-directory eco-record || status=1;) exit $$status
+
+# The ECO level's rows replace the repository's, sorted by level as the sign-off writes them, and the merge stops if
+# any other row would change
 ECO1_COPY_RECORD := $(ECO1_ROOT)/runs/signoff.csv
 
-eco-signoff: $(ECO1_SYNTH) $(ECO1_LAYOUT)
-	@test -f $(FLOW_FINAL)/$(FLOW_TOP).odb || { echo "eco-signoff: the base database $(FLOW_FINAL)/$(FLOW_TOP).odb is missing"; exit 1; }
-	@before=$$(sha256sum < $(ECO1_COPY_RECORD)); status=0; \
-	  (cd $(ECO1_ROOT) && $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=$$?; \
-	  if [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ] && [ "$$before" != "$$(sha256sum < $(ECO1_COPY_RECORD))" ]; then \
-	    awk -F, -v level=$(ECO1_LEVEL) 'NR == FNR { if ($$1 == level) rows[++count] = $$0; next } \
-	      $$1 == level { if (!done) for (i = 1; i <= count; i++) print rows[i]; done = 1; next } { print } \
-	      END { if (!done) for (i = 1; i <= count; i++) print rows[i] }' $(ECO1_COPY_RECORD) runs/signoff.csv \
-	      > runs/signoff.csv.new && mv runs/signoff.csv.new runs/signoff.csv \
-	      && echo "eco-signoff: $$(grep -c "^$(ECO1_LEVEL)," runs/signoff.csv) rows of $(ECO1_LEVEL) in runs/signoff.csv"; \
-	  fi; exit $$status
+eco-record:
+	@test -f $(ECO1_COPY_RECORD) || { echo "eco-record: $(ECO1_COPY_RECORD) is missing"; exit 1; }
+	@{ head -n 1 runs/signoff.csv; { tail -n +2 runs/signoff.csv | grep -v "^$(ECO1_LEVEL),"; \
+	  grep "^$(ECO1_LEVEL)," $(ECO1_COPY_RECORD); } | LC_ALL=C sort -s -t, -k1,1; } > runs/signoff.csv.new
+	@if ! cmp -s <(grep -v "^$(ECO1_LEVEL)," runs/signoff.csv) <(grep -v "^$(ECO1_LEVEL)," runs/signoff.csv.new); then \
+	  echo "eco-record: the merge would change rows of other levels, and runs/signoff.csv is left as it was"; \
+	  rm runs/signoff.csv.new; exit 1; fi
+	@mv runs/signoff.csv.new runs/signoff.csv
+	@echo "eco-record: $$(grep -c "^$(ECO1_LEVEL)," runs/signoff.csv) rows of $(ECO1_LEVEL) in runs/signoff.csv"
 
 # CI
 # Design and bench of both ECO levels in the copy, which need no layout
