@@ -71,7 +71,7 @@ grade-ci:
 	  --base-design design.json --grade-design design_1g.json
 	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
 
-ci: model-test signoff-ci grade-ci flow-ci early
+ci: model-test signoff-ci grade-ci flow-ci early eco-ci
 
 -include flow/flow.mk
 -include flow/route.mk

@@ -192,6 +192,10 @@ For the 1 GHz grade it runs `signoff run signoff/malaita_eq_1g.toml --only
 lock,design,bench` and `scripts/check_grades.py`, which requires the grade's
 constraints and design file to differ from the 900 MHz grade's in the period
 and port budgets only (`make grade-ci`). The 1 GHz flow is not run in CI.
+For ECO 1 it makes the patched copy in `build/eco1/root` (`make eco-root`,
+which applies `eco/eco1.patch`, regenerates the cases and runs the model tests
+there) and runs `--only design,bench` of `malaita_eq_eco1` and
+`malaita_eq_1g_eco1` in it (`make eco-ci`). No ECO check in CI needs a layout.
 The sign-off checks run on 6 cores beside the flow's 8, each sign-off run in a
 folder of its own. In a clean clone with an empty `HOME` the whole run took 9
 minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, 6
