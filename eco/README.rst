@@ -162,3 +162,46 @@ Limits
   nets' pins only. A later detailed route computes them afresh.
 * A spare flop (DFFHQNx1) has a clock pin. Wiring one in puts a sink on the clock tree with the tree's wire as it
   stands, and its skew must be read in the timing report.
+
+A fix that changes the function
+-------------------------------
+
+The RTL, model and cases of the repository stay as released, so a fix that changes the function keeps its changes to
+them in a source patch. For ECO 1 that is ``eco/eco1.patch`` (for ``patch -p1``), and ``make eco-root`` applies it to
+a copy of the working tree in ``build/eco1/root``, which serves both grades. The copy holds every tracked file and a
+build folder of its own. The patched case generator writes the copy's cases, and the patched model's tests must pass
+there. The copy is made again when the content of a tracked file or of the patch changes, and its build folder is
+kept, since the stages in it are signed by content.
+
+The locked bench must run unchanged, so ``make eco-root`` refuses a patch that names a file under ``tb/``. A hunk that
+does not apply as written, without fuzz, also stops it before anything is patched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Effect
+   * - ``eco-root``
+     - the patched copy with its cases and model tests
+   * - ``eco-synth``
+     - the copy's ``make synth``, whose ``build/eco1/root/build/flow/synth/malaita_eq.v`` (``flow_1g`` with
+       ``GRADE=1g``) is the ECO configurations' ``files.synth``
+   * - ``eco-signoff``
+     - ``signoff run signoff/malaita_eq_eco1.toml`` (or ``malaita_eq_1g_eco1.toml``) in the copy, on the ECO's final
+       database, GDS and views, which the ECO stage's rules make; ``SIGNOFF_FLAGS=--record`` brings the level's rows
+       into ``runs/signoff.csv``
+   * - ``eco-ci``
+     - design and bench of both ECO levels in the copy, part of ``make ci``
+   * - ``repeat-eco1``
+     - the ECO stage again from its start database, with the same final DEF required, part of ``make repeat-check``
+
+The configurations list each fix reversed as a fault (``eco/faults/``), which the bench must catch on the copy's
+cases. From the copy's root, the ECO's final folder is ``../../flow/metal_eco/eco1/final`` and the base final folder
+``../../flow/final``.
+
+Synthesis of the patched RTL drops the 138 registers of the old ``dout_llr[1]`` chain: bit 1 of the port, of the
+eight output FIFO words, of the LLR stage and of the 128 words of the reversal buffer. Yosys also names 46 registers
+differently, although their RTL is unchanged. Its ``opt_mem_widen`` pass widens ``u_branch_metric.distance_over`` by
+2 in place of 16 and ``u_traceback.tracer_gap`` by 4 in place of not at all, so the bits of these arrays lie in other
+words. ``distance_over[0][15]`` of the release netlist is ``distance_over[7][1]`` of the patched one. The three
+registers without a name get other numbers.
