@@ -26,7 +26,7 @@ $(ECO1_DIR)/inputs.sha256: flow-force
 	@mkdir -p $(@D)
 	@git ls-files --deleted > $(@D)/deleted.txt && git ls-files | grep -v -x -F -f $(@D)/deleted.txt > $(@D)/files.txt \
 	  || { echo "eco-root: the ECO root is made from the tracked files of a git worktree"; exit 1; }
-	@$(ECO1_LOCK) sh -c "{ xargs -d '\n' sha256sum < $(@D)/files.txt; sha256sum $(ECO1_SOURCE_PATCH); } > $@.new \
+	@$(ECO1_LOCK) sh -c "{ xargs -r -d '\n' sha256sum < $(@D)/files.txt; sha256sum $(ECO1_SOURCE_PATCH); } > $@.new \
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi"
 
 # The copy holds its signature once its model tests have passed. A second make that waited for the lock finds the
@@ -55,11 +55,15 @@ $(ECO1_VIEWS)/%:
 	@echo "eco-signoff: no make rule builds $@, which the view rules of eco1 write"; exit 1
 
 # The run judges the copy, with the ECO's layout and the base layout as ../../ from its root. SIGNOFF_FLAGS=--record
-# then brings the ECO level's rows of the copy's runs/signoff.csv into the repository's.
+# then brings the ECO level's rows of the copy's runs/signoff.csv into the repository's, whatever the verdict. The
+# run's status goes through a file, since make -n runs every line that calls make.
+ECO1_STATUS := $(ECO1_DIR)/$(ECO1_LEVEL).status
+
 eco-signoff: $(ECO1_LAYOUT) $(ECO1_SYNTH)
 	@test -f $(FLOW_FINAL)/$(FLOW_TOP).odb || { echo "eco-signoff: the base database $(FLOW_FINAL)/$(FLOW_TOP).odb is missing"; exit 1; }
-	@status=0; (cd $(ECO1_ROOT) && $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=$$?; \
-	  $(if $(filter --record,$(SIGNOFF_FLAGS)),$(MAKE) --no-print-directory eco-record || status=1;) exit $$status
+	(cd $(ECO1_ROOT) && $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)); echo $$? > $(ECO1_STATUS)
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),@$(MAKE) --no-print-directory eco-record)
+	@exit $$(cat $(ECO1_STATUS))
 
 # The ECO level's rows replace the repository's, sorted by level as the sign-off writes them, and the merge stops if
 # any other row would change
