@@ -36,9 +36,13 @@ help:
 	@echo "mutant-proofs   formal proofs that the mutant survivors equal the RTL"
 	@echo "repeat-check    every flow stage run again from its input database, with the same output required"
 	@echo "metal-eco   a metal-only ECO: make metal-eco ECO_PATCH=eco/NAME.eco (eco/README.rst)"
+	@echo "eco-root    the patched copy of ECO 1 in build/eco1/root, with its cases and model tests"
+	@echo "eco-synth   synthesis of ECO 1's patched RTL in that copy"
 	@echo "eco-gds eco-views eco-view-check   GDS, views and view check of the ECO in build/flow/metal_eco/eco1"
 	@echo "eco-masks   the ECO's GDS against the released GDS, layer by layer; a change below M1 fails"
 	@echo "eco-spare-report   spares used by the ECO's patch and spares left free"
+	@echo "eco-signoff the sign-off run of ECO 1 in that copy, on the ECO's layout"
+	@echo "eco-endpoints   setup and hold of the endpoints behind the patch's nets, before and after"
 
 # MODEL AND BENCH
 model-test:
@@ -71,7 +75,7 @@ grade-ci:
 	  --base-design design.json --grade-design design_1g.json
 	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
 
-ci: model-test signoff-ci grade-ci flow-ci early
+ci: model-test signoff-ci grade-ci flow-ci early eco-ci
 
 -include flow/flow.mk
 -include flow/route.mk
