@@ -20,13 +20,14 @@ ECO1_LAYOUT := $(ECO1_FINAL)/$(FLOW_TOP).odb $(ECO1_FINAL)/$(FLOW_TOP).gds \
 
 # ECO ROOT
 # The signature holds the hash of every tracked file of the working tree and of the patch. It is rewritten only when
-# its content changes, so the copy is made again on changed content and never on a date alone.
+# its content changes, so the copy is made again on changed content and never on a date alone. runs/signoff.csv is
+# left out, since a recording sign-off of one grade writes it while the other grade's chain still uses the copy.
 $(ECO1_DIR)/inputs.sha256: flow-force
 	@test -f $(ECO1_SOURCE_PATCH) || { echo "eco-root: $(ECO1_SOURCE_PATCH) is missing"; exit 1; }
 	@mkdir -p $(@D)
 	@git ls-files --deleted > $(@D)/deleted.txt && git ls-files | grep -v -x -F -f $(@D)/deleted.txt > $(@D)/files.txt \
 	  || { echo "eco-root: the ECO root is made from the tracked files of a git worktree"; exit 1; }
-	@$(ECO1_LOCK) sh -c "{ xargs -r -d '\n' sha256sum < $(@D)/files.txt; sha256sum $(ECO1_SOURCE_PATCH); } > $@.new \
+	@$(ECO1_LOCK) sh -c "{ grep -v -x -F runs/signoff.csv $(@D)/files.txt | xargs -r -d '\n' sha256sum; sha256sum $(ECO1_SOURCE_PATCH); } > $@.new \
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi"
 
 # The copy holds its signature once its model tests have passed. A second make that waited for the lock finds the

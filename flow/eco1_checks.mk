@@ -26,7 +26,8 @@ eco-scan-sim:
 	@test -f $(ECO1_STAGE_DIR)/final/$(FLOW_TOP).odb || { echo "eco-scan-sim: the ECO database is missing"; exit 1; }
 	$(PYTHON) scripts/scan_shift.py --odb $(ECO1_STAGE_DIR)/final/$(FLOW_TOP).odb --out build/scan_shift_eco1$(GRADE_SUFFIX)
 
-eco-xprop: eco-root
+eco-xprop:
+	@test -f $(ECO1_ROOT)/inputs.sha256 || { echo "eco-xprop: the ECO root is missing, and make eco-root must run first"; exit 1; }
 	cd $(ECO1_ROOT) && scripts/xprop_check.sh build/xprop$(GRADE_SUFFIX)
 
 # The base final database and GDS, by hash, for comparison with the release they must equal

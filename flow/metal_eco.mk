@@ -11,6 +11,8 @@ ECO_DIR := $(FLOW_BUILD)/metal_eco/$(ECO_NAME)
 # The router's first pass covers the whole block and peaked at 13.7 GB on 8 threads, so the stage runs on 4
 ECO_THREADS ?= 4
 ECO_ATTEMPTS := 1 2 3
+# The router's checker run took up to 22 GB on a patch with long nets, so the two grades' ECO runs take turns
+ECO_MEMORY_LOCK := flock build/metal_eco_memory.lock
 export ECO_FORCE
 
 .PHONY: metal-eco scratch-spares
@@ -41,7 +43,7 @@ $(ECO_DIR)/final/$(FLOW_TOP).odb: $(ECO_DIR)/inputs.sha256
 	@for attempt in $(ECO_ATTEMPTS); do \
 	  status=0; \
 	  for script in metal_eco metal_eco_check; do \
-	    /usr/bin/time -a -f "$$script %e s elapsed, %M kB peak" -o $(ECO_DIR)/logs/metal_eco.time \
+	    $(ECO_MEMORY_LOCK) /usr/bin/time -a -f "$$script %e s elapsed, %M kB peak" -o $(ECO_DIR)/logs/metal_eco.time \
 	      env FLOW_THREADS=$(ECO_THREADS) ECO_START=$(ECO_DIR)/start/$(FLOW_TOP).odb ECO_DIR=$(ECO_DIR) \
 	      ECO_PATCH=$(ECO_PATCH) ECO_SPARES=$(ECO_SPARES) \
 	      $(FLOW_OPENROAD) $(FLOW_HOME)/$$script.tcl >> $(ECO_DIR)/logs/metal_eco.log 2>&1 || { status=1; break; }; \
