@@ -68,6 +68,9 @@ check. A spare input that a patch connects leaves its tie net, and the tie cell 
        ``held_fir_field[31]``; no change of function, for trying the stage (``runs/metal_eco_trial.rst``)
    * - ``trial_bad_resize.eco``
      - resizes a base cell, which the stage must refuse and the frozen check must fail
+   * - ``eco1.eco``, ``eco1_1g.eco``
+     - ECO 1 of release 1.3 in each grade: sign-magnitude LLRs at the output register and unknown command beats
+       ignored, with eight spares (section ECO 1)
 
 The inverter pair is safe because the link is read only by a scan input, which samples only while ``scan_en`` is
 high, so the function does not change. It had +863.6 ps of setup and +37.7 ps of hold slack (the worse of SS and
@@ -189,6 +192,39 @@ left its free state (every input on a tie net, the output open) is used. The rep
 with the nets that they drive and the nets on their inputs, and the free spares by type. It fails on a spare that is
 connected or untied without being named, on a named spare that is still free, on an open or undriven input of a used
 spare, and on a tie net that reaches a pin beyond the spares while the patch names neither the tie nor the net.
+
+ECO 1
+-----
+
+ECO 1 follows the patched RTL of ``eco1.patch`` with eight spare gates in each grade. The synthesis of both grades
+is one netlist, so the patches name the same nets and differ only where the routed flows put hold or port buffers
+and in the ingress cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Spares
+     - Connections
+   * - ``dout_llr[4:2]`` take the FIFO read word's bits 4 to 2 XOR its bit 5
+     - cluster 17: XOR2x1; INVx1 and XNOR2x1; NOR2x1 and AOI21x1
+     - the read mux outputs ``_000142_`` to ``_000145_`` drive the gates, whose outputs replace them ahead of the
+       ``dout_llr`` flops (their hold buffers at 900 MHz, their D pins at 1 GHz)
+   * - ``dout_llr[1]`` constant 1
+     - none
+     - the port buffer moves to the tie-high net ``net`` of ``dout_llr[0]``
+   * - an unknown command closes no packet
+     - cluster 9 (900 MHz) or 19 (1 GHz): NOR2x1
+     - NOR2 of ``_041962_`` (staging_collect) and ``_041973_`` (unknown opcode) on the first input of the AO21
+       ``_111112_`` that every packet close term reads
+   * - an unknown command keeps a pending extension
+     - the same cluster: INVx1 and NAND2x1
+     - the extension enable's pop input (``_119443_``) is rebuilt from the context pop term ``_042746_`` and the
+       other pop terms ``_041971_``
+
+The patch points come from each grade's slack at SS and FF (``runs/release_1_3.rst``). The head beat's command
+decode has only 41 ps of setup slack, so no patch loads it. A first trial loaded it and cut the worst setup slack
+to 24.4 ps, and a second one read its buffered copy and left 14.6 ps.
 
 Sign-off
 --------
