@@ -14,7 +14,9 @@ BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DE
 THREADS ?= 8
 
 # The flow's make files reuse FLOW_HOME for their own scripts, so sign-off gets the platform's value back
-ORFS_FLOW := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+# A sub-make finds FLOW_HOME set to the project's flow folder in its environment, so it takes the top make's value
+ORFS_FLOW ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+export ORFS_FLOW
 SIGNOFF := env FLOW_HOME=$(ORFS_FLOW) signoff
 SIGNOFF_JOBS ?= 12
 # CI runs the bench checks beside the flow's 8 threads on a 15-core machine

@@ -7,13 +7,25 @@ set parasitics [load_timing {SS FF} $::env(ENDPOINT_SDC) $::env(ENDPOINT_SPEF) 0
 puts "eco_endpoints: [file tail $::env(ENDPOINT_DB)] with parasitics read from $::env(ENDPOINT_SPEF)"
 
 # NETS OF THE PATCH
-# Every net that a connect line names, in the database at hand. The new nets exist only after the ECO.
+# Every net that a connect line names, and the net on each pin that it moves, in the database at hand. The new nets
+# exist only after the ECO, and a moved pin's old net only before it.
+set block [ord::get_db_block]
 set nets {}
 set patch [open $::env(ENDPOINT_PATCH)]
 foreach line [split [read $patch] "\n"] {
   set fields [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-  if {[lindex $fields 0] eq "connect" && [llength $fields] == 4} {
-    dict set nets [lindex $fields 3] 1
+  if {[lindex $fields 0] ne "connect" || [llength $fields] != 4} {
+    continue
+  }
+  lassign $fields - cell pin net
+  dict set nets $net 1
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    error "the patch names $cell, which the database does not hold"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set nets [[$iterm getNet] getName] 1
   }
 }
 close $patch
