@@ -15,7 +15,9 @@ THREADS ?= 8
 
 # The flow's make files reuse FLOW_HOME for their own scripts, so sign-off gets the platform's value back
 # A sub-make finds FLOW_HOME set to the project's flow folder in its environment, so it takes the top make's value
-ORFS_FLOW ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+ifndef ORFS_FLOW
+ORFS_FLOW := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+endif
 export ORFS_FLOW
 SIGNOFF := env FLOW_HOME=$(ORFS_FLOW) signoff
 SIGNOFF_JOBS ?= 12
