@@ -7,7 +7,56 @@ the 1 GHz grade (section 1 GHz grade), takes despread samples on its west edge
 and gives LLRs on its east edge. These notes give what the top level must
 connect, meet and allow for. Figures come from the release run of version 1.2
 at commit ``79bb440`` (``runs/release_1_2.rst``), its databases and its views
-as built by ``make views`` and read by ``make view-check``.
+as built by ``make views`` and read by ``make view-check``. Release 1.3 keeps
+that base byte for byte and changes metal only, and its own figures come from
+its release run (``runs/release_1_3.rst``).
+
+Release 1.3
+-----------
+
+Release 1.3 changes the function of both grades in metal only, by ECO 1 on the
+layout of release 1.2. Cells, placement, fill, pins, outline, clock tree and
+every layer below M1 are those of 1.2, so the abstract, the pin positions and
+the floorplan of the top stay as they are. Two things change at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``dout_llr`` code
+     - two's complement, ``+(4 r + 3)`` for a decided 0 and ``-(4 r + 3)``
+       for a decided 1
+     - ``dout_llr[5]`` the decided bit, ``dout_llr[4:0]`` the magnitude
+       ``4 r + 3`` (3 to 31)
+   * - Example, decided 1 with ``r`` = 4
+     - ``2d`` (-19)
+     - ``33``
+   * - Constant bits
+     - ``dout_llr[0]`` = 1
+     - ``dout_llr[1]`` = ``dout_llr[0]`` = 1
+   * - Command beat with an unknown opcode
+     - closes an open packet, discards a pending length extension, is dropped
+     - is dropped like a reserved beat and changes nothing
+
+A decoder that reads the reliability takes ``dout_llr[4:0]`` as it stands, and
+codes of a decided 0 are the same in both releases. The framing rules and the
+cases that the testbench runs are in ``doc/interface.rst`` (section Framing).
+
+The ECO's views are built like the base's into ``build/flow/metal_eco/eco1``
+(``final/malaita_eq.gds``, ``views/``), and into ``build/flow_1g/metal_eco/eco1``
+for the 1 GHz grade (``make eco-gds eco-views``). Their LEF equals release
+1.2's, and the view check (``make eco-view-check``) exempts both constant bits
+from the arc check. The masks that change are M1, M2, M3 and M4 and the vias
+V1, V2 and V3. Every other mask of 1.2 is reused.
+
+The patch takes eight spare gates in each grade, from clusters 17 and 9 at
+900 MHz and 17 and 19 at 1 GHz. 1,208 of the 1,216 spare and tie cells stay
+free: every cluster keeps its flop, buffers and compound gates, and clusters
+9, 17 and 19 have given up one or two of their NAND2, NOR2, INVx1, XOR2, XNOR2
+and AOI21 gates (``make eco-spare-report``, ``runs/release_1_3.rst``).
 
 Views
 -----

@@ -218,6 +218,66 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,870
      - ``metal_eco_trial.rst``
+   * - ECO 1 trial 1, 900 MHz grade, decode loaded
+     - ``5459070``
+     - metal ECO, routed clean
+     - +24.4
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0
+     - 8,870
+     - ``release_1_3.rst``
+   * - ECO 1 trial 2, 900 MHz grade, buffered decode read
+     - ``5459070``, patch edited and not committed
+     - metal ECO, three router attempts
+     - +14.6
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0
+     - 8,870
+     - ``release_1_3.rst``
+   * - ECO 1 trial 3, 900 MHz grade
+     - ``63c5914``
+     - metal ECO, six sign-off checks PASS
+     - +28.0
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0
+     - 8,870
+     - ``release_1_3.rst``
+   * - ECO 1 trial 3, 1 GHz grade
+     - ``63c5914``
+     - metal ECO, two router attempts
+     - +26.8
+     - 0
+     - +10.2 (FF)
+     - -
+     - 0
+     - 8,894
+     - ``release_1_3.rst``
+   * - release 1.3, 900 MHz grade, ``make signoff``, base and ECO 1
+     - ``e12a3b7``
+     - ECO 1 final and views, SIGNOFF PASS at the base and ECO levels
+     - +28.0
+     - 0
+     - +7.2 (FF)
+     - -
+     - 0
+     - 8,870 (68,392 cells)
+     - ``release_1_3.rst``
+   * - release 1.3, 1 GHz grade, same clone, ``make signoff GRADE=1g``
+     - ``e12a3b7``
+     - ECO 1 final and views, SIGNOFF PASS at the base and ECO levels
+     - +26.8
+     - 0
+     - +10.2 (FF)
+     - -
+     - 0
+     - 8,894 (68,366 cells)
+     - ``release_1_3.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -232,4 +292,4 @@ the layout in ``repeatability.rst``. The 1 GHz grade's trial, its failing
 endpoints by class and their fixes are in ``release_1_1.rst``. Release 1.2's trial, the spare plan, the leakage
 stage and its attempts are in ``release_1_2.rst`` and ``leakage_recovery.rst``. The metal-only
 ECO stage and its trials, with the bad resize that frozen fails, are in
-``metal_eco_trial.rst``.
+``metal_eco_trial.rst``, and ECO 1 with its trials in ``release_1_3.rst``.

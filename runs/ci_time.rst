@@ -44,3 +44,7 @@ With the spare stage ahead of global placement, ``.ci/run`` in a clean clone of 
 passed in 17 minutes 41 seconds (1,061 s) while the release 1.2 run of both grades took the machine's other cores.
 The CI endpoint check reports the spare flops' tied clock pins as left out
 (``spare pins left out: Warning: There are 64 unclocked register/latch pins.``) and passes.
+
+With the design and bench checks of both ECO 1 levels in the patched copy (``make eco-ci``), ``.ci/run`` in a clean
+clone of ``5cfaeca`` with an empty ``HOME`` passed in 13 minutes 9 seconds (789 s), while the machine ran the ECO's
+own checks of two trial databases beside it. Both ECO levels passed ``design`` (9 s) and ``bench`` (25 s).

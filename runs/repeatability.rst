@@ -142,3 +142,25 @@ sign-off ran beside it), and each gave the release build's output. The DEF diges
 On the 1 GHz grade's release build the two new stages were repeated: the spare stage gave ``258b1cb5...``, the
 900 MHz grade's digest, and the leakage stage ``2079b1c2...``, each equal to the release build. Its other stages were
 not repeated in this release.
+
+Release 1.3
+-----------
+
+The base of release 1.3 was built again from an empty ``build/`` in a clean clone, and every stage database from
+synthesis to the final stage, the GDS and the views equal those of release 1.2 byte for byte in both grades
+(``runs/release_1_3.rst``). The ECO stage ran on the same start databases twice in each grade, once as trial 3
+beside the release (from the databases of release 1.2) and once in the release run, both at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Final DEF of the ECO, both runs
+   * - 900 MHz
+     - ``2d8c3d534f4009e7...``
+   * - 1 GHz
+     - ``ec13ae610c291f0d...``
+
+``make repeat-eco1`` and ``make repeat-eco1 GRADE=1g`` then ran the ECO stage a third time in the release clone, from
+the start database that the release run had copied, into ``build/flow*/repeat/metal_eco_eco1``. Both gave the
+release run's DEF (``repeat-eco1: same output, sha256 2d8c3d53...`` and ``ec13ae61...``), in 636 s and 668 s.

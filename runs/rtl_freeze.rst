@@ -124,3 +124,7 @@ Release 1.2
 Spare cells, the ``scan_in`` hold buffers, the clock buffer spread and the leakage stage are all made in the flow, so
 release 1.2 needed no RTL change either. ``git diff effbeef 79bb440 -- rtl/`` is empty, and both grades of release
 1.2 are built from the RTL of release 1.0.1.
+
+Release 1.3 changes no file under ``rtl/``. ECO 1 changes ``eq_egress.sv`` (the output register's code) and
+``eq_ingress.sv`` (unknown command beats) through ``eco/eco1.patch``, which make applies to a copy, and the layout
+follows it in metal only (``runs/release_1_3.rst``).

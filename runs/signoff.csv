@@ -35,3 +35,39 @@ malaita_eq_1g,setup_slack_ns,0.028003
 malaita_eq_1g,synth_cells,64417
 malaita_eq_1g,timed_endpoints,37383
 malaita_eq_1g,wire_length_um,318486
+malaita_eq_1g_eco1,bench_beats_after_stop,2
+malaita_eq_1g_eco1,bench_cycles,20411
+malaita_eq_1g_eco1,bench_peak_beats_per_cycle,0.962
+malaita_eq_1g_eco1,bench_peak_llrs_per_cycle,0.914
+malaita_eq_1g_eco1,bench_peak_msps,1000
+malaita_eq_1g_eco1,bench_sustained_msps,331.3
+malaita_eq_1g_eco1,cell_area_um2,8894.14
+malaita_eq_1g_eco1,core_area_um2,23835.6
+malaita_eq_1g_eco1,die_area_um2,25565.2
+malaita_eq_1g_eco1,excepted_endpoints,0
+malaita_eq_1g_eco1,exceptions,1
+malaita_eq_1g_eco1,hold_slack_ns,0.010232
+malaita_eq_1g_eco1,period_ns,1
+malaita_eq_1g_eco1,power_mw,51.8325
+malaita_eq_1g_eco1,setup_slack_ns,0.026786
+malaita_eq_1g_eco1,synth_cells,63938
+malaita_eq_1g_eco1,timed_endpoints,37381
+malaita_eq_1g_eco1,wire_length_um,318555
+malaita_eq_eco1,bench_beats_after_stop,2
+malaita_eq_eco1,bench_cycles,20411
+malaita_eq_eco1,bench_peak_beats_per_cycle,0.962
+malaita_eq_eco1,bench_peak_llrs_per_cycle,0.914
+malaita_eq_eco1,bench_peak_msps,900.1
+malaita_eq_eco1,bench_sustained_msps,298.2
+malaita_eq_eco1,cell_area_um2,8870.14
+malaita_eq_eco1,core_area_um2,23835.6
+malaita_eq_eco1,die_area_um2,25565.2
+malaita_eq_eco1,excepted_endpoints,0
+malaita_eq_eco1,exceptions,1
+malaita_eq_eco1,hold_slack_ns,0.007248
+malaita_eq_eco1,period_ns,1.111
+malaita_eq_eco1,power_mw,46.3144
+malaita_eq_eco1,setup_slack_ns,0.028018
+malaita_eq_eco1,synth_cells,63938
+malaita_eq_eco1,timed_endpoints,37381
+malaita_eq_eco1,wire_length_um,318573

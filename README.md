@@ -18,43 +18,71 @@ release run at `79bb440`; the 1 GHz grade's is
 `doc/images/malaita_eq_1g_final.png`): FIR red, branch metrics orange, ACS dark green, LMS light green,
 traceback lilac, egress brown, ingress and sample buffer blue, spare cells black, macros grey
 (context SRAM north-west, sample buffer south-west, survivor banks north-east
-with their pins facing west).
+with their pins facing west). Release 1.3 changes metal only, so the picture
+holds for it too.
+
+## Release 1.3
+
+Release 1.3 changes the function of both grades in metal only. ECO 1 wires
+eight spare gates of release 1.2's base layers into the logic, and every cell,
+place, fill cell, pin, port and clock tree cell of 1.2 stays, so the masks
+below M1 are reused (`eco/README.rst`, `runs/release_1_3.rst`). At the ports:
+
+* `dout_llr` carries sign and magnitude: `dout_llr[5]` is the decided bit and
+  `dout_llr[4:0]` the magnitude `4 r + 3` (3 to 31). Up to 1.2 it carried the
+  two's complement value. Codes of a decided 0 are unchanged, those of a
+  decided 1 differ in bits 4 to 1, and `dout_llr[1]` is now constant 1 like
+  `dout_llr[0]`.
+* A command beat with an unknown opcode is ignored like a reserved beat. Up to
+  1.2 it closed an open packet and discarded a pending length extension.
+
+The repository's RTL, model and cases are those of release 1.2, from which
+make rebuilds the base. The ECO's changes to them are the patch
+`eco/eco1.patch`, which make applies to a copy of the repository
+(`build/eco1/root`), and its layout patches are `eco/eco1.eco` and
+`eco/eco1_1g.eco`. The ECO levels are signed off as `malaita_eq_eco1` and
+`malaita_eq_1g_eco1`, and the base levels `malaita_eq` and `malaita_eq_1g`
+stay as released.
 
 ## Targets
 
-Version 1.2 is signed off in both grades. The figures come from its release
-run, `make signoff` and `make signoff GRADE=1g` in one clean clone of commit
-`79bb440` with an empty `build/` (`runs/release_1_2.rst`), which ended SIGNOFF
-PASS at `malaita_eq` and at `malaita_eq_1g`, and from the project's own checks
-on the same databases. The list of open items (`tb/pending`) holds one row of
+Version 1.3 is signed off in both grades. The figures come from its release
+run at commit `e12a3b7` (`runs/release_1_3.rst`): `make signoff` and `make
+signoff GRADE=1g` rebuilt nothing of the base, which a clean clone had built
+from an empty `build/` and which equals release 1.2's byte for byte, ran the
+ECO on it, and ended SIGNOFF PASS at `malaita_eq`, `malaita_eq_eco1`,
+`malaita_eq_1g` and `malaita_eq_1g_eco1`, with every project check passing on
+the base and ECO databases. The tables give the ECO levels, which are what a
+top level integrates. The list of open items (`tb/pending`) holds one row of
 the project's own, the leakage cut, which falls short of the 30% asked for
 (section Status).
 
-### 900 MHz grade, `malaita_eq`
+### 900 MHz grade, `malaita_eq_eco1`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +28.0 ps, TNS 0, extracted, both modes | sign-off `slack` |
 | Hold | 8 ps uncertainty, at SS and FF | +7.2 ps (FF), +18.5 ps (SS) | sign-off `slack` |
-| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 17.5 ps (FF, `din_q[5]`), 51.4 ps (SS, `rst_n`); `scan_in` 29.1 ps (FF) | `make view-check` |
+| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 17.5 ps (FF, `din_q[5]`), 51.4 ps (SS, `rst_n`); `scan_in` 29.1 ps (FF) | `make eco-view-check` |
 | Despreader port | input 445 ps, `din_ready` output 445 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
 | Decoder port | output 720 ps, `dout_ready` input 720 ps | met; port register skew 24.6 ps | sign-off `slack`, `clocks` |
 | Reset | input 555 ps | met | sign-off `slack` |
-| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,196.4 ps (SS), hold +19.7 ps (FF), 7,217 sinks, worst slew 245.0 ps | sign-off `slack`, `make scan-enable-report` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,196.4 ps (SS), hold +19.7 ps (FF), 7,217 sinks, worst slew 245.0 ps, the tree as in release 1.2 | sign-off `slack`, `make scan-enable-report` on the base |
 | Peak rate | one symbol per enabled cycle, 900 Msym/s | 900.1 Msym/s over 3,000 cycles inside a 5,000-symbol packet | bench run `long_packet`, sign-off `goals` |
 | Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 298.2 Msym/s | bench run `workload` |
 | Stop bound | at most 4 LLRs after `dout_ready` falls | 2 | bench, every run |
 | Die area | at most 25,566 um2 | 25,565 um2, die 182.304 x 140.234 um fixed in the floorplan stage | sign-off `placement`, `goals` |
 | Utilization | 54% at 1.3:1 when the outline was fixed | 54.54% at the floorplan, 57.0% after routing, spares included | `scripts/check_floorplan.py`, sign-off `placement` |
-| Spare cells | for fixes in metal only | 1,088 spares and 128 tie cells in 64 clusters (1.78% of 68,392 cells, 131.6 um2), every cell within 12.2 um of a spare | `make spare-report` |
+| Spare cells | for fixes in metal only | 1,088 spares and 128 tie cells in 64 clusters (1.78% of 68,392 cells, 131.6 um2), every cell within 12.2 um of a spare; 8 used by ECO 1, 1,208 free | `make spare-report`, `make eco-spare-report` |
+| Metal-only ECO | base layers, pins, outline, ports and clock tree of release 1.2 kept | no cell added, removed, resized or moved; 23 nets rerouted (goal at most 23); every layer below M1 equal | sign-off `frozen`, `goals`, `make eco-masks` |
 | SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 3.3%, RVT 96.7% of 68,392 cells) | `scripts/vt_share.py` |
 | Leakage | 30% below release 1.1's 0.814 mW at TT | 0.788 mW at TT (-3.3%), 0.919 mW at SS (-20.4%); open item | sign-off `power`, `make leakage-report` |
 | Signal routing | M1 to M7, grid on M8 and M9 | M2 to M7, nothing on M8 or M9, no router violation | sign-off `routing` |
 | Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.24% (15.7 mV, VSS) at `clkbuf_sram_3` | sign-off `ir` |
-| Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz, spare flops on none | `scripts/scan_shift.py` on the final database |
+| Scan | chains of at most 500 flops | 16 chains of 446 or 447, every chain shifts at 100 MHz, spare flops on none | `scripts/scan_shift.py` on the ECO's database (`make eco-scan-sim`) |
 | DRC | no class of marker beyond a stock block's | none judged (15,690 markers in 14 stock classes) | sign-off `drc` |
 | LVS | clean | clean (metal traced to the cell pins, the kit has no LVS deck) | sign-off `lvs` |
-| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check` |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built into `build/flow/metal_eco/eco1`; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables; LEF equal to release 1.2's | `make eco-view-check` |
 
 Clock skew at the registers is 43.0 ps by sign-off and 47.8 ps at SS by
 `make clock-report`. Power is 46.3 mW on the workload, 35.7 mW of it in the
@@ -62,7 +90,7 @@ macros. Figures that touch the SRAMs are estimates, because their timing and
 power views are typical only, and both corners use one set of extraction rules
 (`doc/integration.rst`).
 
-### 1 GHz grade, `malaita_eq_1g`
+### 1 GHz grade, `malaita_eq_1g_eco1`
 
 The same RTL, floorplan, pins, macro placement, power grid, spare cells and
 flow, with the constraints `constraints/malaita_eq_1g.func.sdc`, which differ
@@ -71,22 +99,23 @@ given here are as in the 900 MHz table: the requirements stand for both grades.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 1000 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +28.0 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Clock | 1000 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +26.8 ps (+28.0 ps before the ECO), TNS 0, extracted, both modes | sign-off `slack` |
 | Hold | 8 ps uncertainty, at SS and FF | +10.2 ps (FF), +34.0 ps (SS) | sign-off `slack` |
-| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 16.3 ps (FF, `rst_n`), 52.8 ps (SS, `rst_n`); `scan_in` 24.2 ps (FF) | `make view-check GRADE=1g` |
+| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 16.0 ps (FF, `rst_n`), 52.7 ps (SS, `rst_n`); `scan_in` 23.9 ps (FF) | `make eco-view-check GRADE=1g` |
 | Despreader port | input 400 ps, `din_ready` output 400 ps | met, against the mean clock arrival | sign-off `slack`, `sdc` |
-| Decoder port | output 650 ps, `dout_ready` input 650 ps | met; port register skew 23.0 ps | sign-off `slack`, `clocks` |
+| Decoder port | output 650 ps, `dout_ready` input 650 ps | met; port register skew 22.9 ps | sign-off `slack`, `clocks` |
 | Reset | input 500 ps | met | sign-off `slack` |
-| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,245.8 ps (SS), hold +22.6 ps (FF), 7,217 sinks, worst slew 250.9 ps | sign-off `slack`, `make scan-enable-report` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns | setup +5,245.8 ps (SS), hold +22.6 ps (FF), 7,217 sinks, worst slew 250.9 ps, the tree as in release 1.2 | sign-off `slack`, `make scan-enable-report` on the base |
 | Peak rate | one symbol per enabled cycle, at least 1000 Msym/s | 1000.0 Msym/s (`bench_peak_msps`) | bench run `long_packet`, sign-off `goals` |
 | Sustained rate | 249.6 Msym/s with `dout_ready` low half the time | 331.3 Msym/s | bench run `workload` |
 | Die area | the 900 MHz grade's outline, 182.304 x 140.234 um | the same; the LEF equals the 900 MHz grade's byte for byte | `make view-check GRADE=1g` |
-| Spare cells | the 900 MHz grade's | the same list at the same places, every cell within 12.3 um of a spare | `make spare-report GRADE=1g` |
+| Spare cells | the 900 MHz grade's | the same list at the same places, every cell within 12.3 um of a spare; 8 used by ECO 1, 1,208 free | `make spare-report GRADE=1g`, `make eco-spare-report GRADE=1g` |
+| Metal-only ECO | as the 900 MHz grade | no cell added, removed, resized or moved; 23 nets rerouted; every layer below M1 equal | sign-off `frozen`, `goals`, `make eco-masks GRADE=1g` |
 | SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 7.2%, RVT 92.8% of 68,366 cells) | `scripts/vt_share.py` |
 | Leakage | 30% below release 1.1's 0.814 mW at TT | 0.790 mW at TT (-2.9%), 0.946 mW at SS (-17.7%); open item | sign-off `power`, `make leakage-report` |
 | Static IR drop | at most 3% per rail, 3.34 mW per SRAM | 2.19% (15.3 mV, VSS) at `clkbuf_sram_3` | sign-off `ir` |
-| DRC | no class of marker beyond a stock block's | none judged (15,759 stock markers) | sign-off `drc` |
-| Hand-off views | as the 900 MHz grade, with the grade's own models and SDC | all built into `build/flow_1g/views`; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables | `make view-check GRADE=1g` |
+| DRC | no class of marker beyond a stock block's | none judged (15,758 stock markers) | sign-off `drc` |
+| Hand-off views | as the 900 MHz grade, with the grade's own models and SDC | all built into `build/flow_1g/metal_eco/eco1/views`; func and shift models 0.7 to 3.6 ps more pessimistic than flat timing, pin limits at the ends of their tables; LEF equal to release 1.2's | `make eco-view-check GRADE=1g` |
 
 Clock skew at the registers is 41.4 ps by sign-off and 67.2 ps at SS by
 `make clock-report GRADE=1g`. Power is 51.8 mW on the workload, 39.7 mW of it
@@ -95,11 +124,12 @@ route and what closed them are in `runs/release_1_1.rst`.
 
 ## Status
 
-The block is signed off and released as version 1.2, in both grades, with
-spare cells in its base layers, so that later fixes can be made in metal only
-(`eco/README.rst`). A rebuild from the committed files gives the same layout:
+The block is signed off and released as version 1.3, in both grades, a
+metal-only revision of release 1.2 whose base layers hold spare cells for
+fixes in metal only (`eco/README.rst`). A rebuild from the committed files gives the same layout:
 `make repeat-check` runs every stage a second time from its input database and
-requires the same output (`runs/repeatability.rst`). What stays open:
+requires the same output (`runs/repeatability.rst`), and it covers the ECO
+stage of both grades (`make repeat-eco1`). What stays open:
 
 * Leakage at TT fell by 3.3% (900 MHz) and 2.9% (1 GHz) from release 1.1, not by
   the 30% asked for. The six SRAM views give 773.4 uW of the 0.79 mW, and the
@@ -115,7 +145,17 @@ requires the same output (`runs/repeatability.rst`). What stays open:
 * FF hold is 7.2 ps inside the 900 MHz block and 10.2 ps inside the 1 GHz
   block. A top has read 4 to 6 ps worse than a block alone on this kit.
 * The leakage stage leaves setup at +28.0 ps in both grades, so a fix in metal
-  only has that margin at SS and no resizing to buy more.
+  only has that margin at SS and no resizing to buy more. ECO 1 kept it at
+  +28.0 ps (900 MHz) and +26.8 ps (1 GHz) by staying off the ingress's command
+  decode, which has 41 ps.
+* The `scan_en` tree reaches a worst slew of 245.0 ps (900 MHz) and 250.9 ps
+  (1 GHz), against 94.1 ps in release 1.1, inside the Liberty's 320 ps limit.
+  Global placement's rebuffer rebuilt it as 307 and 310 buffers with up to 50
+  loads on a net after the spares left its first buffer alone on the port, so
+  no flow setting decides its shape. Metal cannot change it (129 tree nets lie
+  above 150 ps against 128 spare buffers). The next release that changes every
+  layer should rebuild the tree at detailed placement with a 150 ps limit,
+  which gave 93 ps before routing (`runs/scan_enable_tree.rst`).
 * DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
   deck, and its SRAMs are abstracts with typical views only.
 
@@ -123,7 +163,10 @@ requires the same output (`runs/repeatability.rst`). What stays open:
 
 `make final gds views` builds them from the final database into
 `build/flow/views` (the GDS into `build/flow/final`), and `make view-check`
-reads them back (`doc/integration.rst`, `runs/views_check.rst`). With
+reads them back (`doc/integration.rst`, `runs/views_check.rst`). The views of
+release 1.3 are the ECO's, which `make eco-gds eco-views` builds under the same
+names into `build/flow/metal_eco/eco1` (`final/malaita_eq.gds`, `views/`) and
+`make eco-view-check` reads back. With
 `GRADE=1g` the same targets build the 1 GHz grade's views into
 `build/flow_1g/views` under the same file names. Its abstract equals the
 900 MHz grade's byte for byte, which its view check requires, and its timing
@@ -160,6 +203,7 @@ gives no density rule or fill pattern, and the SRAMs are empty cells in it.
 | 1.0.1 | `d06393a` | `runs/release_1_0_1.rst` |
 | 1.1 | `effbeef`, both grades | `runs/release_1_1.rst` |
 | 1.2 | `79bb440`, both grades, spare cells in the base layers | `runs/release_1_2.rst` |
+| 1.3 | `e12a3b7`, both grades, a metal-only revision of 1.2's base layers (ECO 1) | `runs/release_1_3.rst` |
 
 No release is tagged in the repository. A release is named by the commit that
 its release run checked out.
@@ -171,6 +215,9 @@ The RTL was frozen at commit `c88a6f0` and changed once after that, at
 reasons and the figures before and after are in `runs/rtl_freeze.rst`. A later
 change to `rtl/` needs a reason from a report, a review or a failing test.
 Releases 1.1 and 1.2 changed no RTL: both grades are built from the same files.
+Release 1.3 leaves `rtl/` as it is and changes the RTL of the output register
+and the ingress dispatch through ECO 1's patch (`eco/eco1.patch`), in metal
+only.
 
 ## Tools
 
@@ -202,7 +249,8 @@ minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, 6
 minutes 56 seconds at `a74081c`, and 13 minutes 7 seconds at `effbeef`, with
 the 1 GHz grade's checks, on an otherwise idle machine (`runs/ci_time.rst`).
 At `79bb440`, with the spare stage, it took 17 minutes 41 seconds beside the
-release run of both grades. `.ci/run` installs what it needs and calls it.
+release run of both grades, and at `5cfaeca`, with ECO 1's checks, 13 minutes
+9 seconds. `.ci/run` installs what it needs and calls it.
 
 ## Layout of the repository
 
@@ -216,6 +264,6 @@ release run of both grades. `.ci/run` installs what it needs and calls it.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits, and those of the metal-only ECO |
-| `eco/` | metal-only ECO patches and how `make metal-eco` applies them (`eco/README.rst`) |
+| `eco/` | metal-only ECO patches, ECO 1's source patch and faults, and how make applies them (`eco/README.rst`) |
 | `doc/` | specification, interface, design review |
 | `runs/` | the run table and run records |
