@@ -48,3 +48,5 @@ The CI endpoint check reports the spare flops' tied clock pins as left out
 With the design and bench checks of both ECO 1 levels in the patched copy (``make eco-ci``), ``.ci/run`` in a clean
 clone of ``5cfaeca`` with an empty ``HOME`` passed in 13 minutes 9 seconds (789 s), while the machine ran the ECO's
 own checks of two trial databases beside it. Both ECO levels passed ``design`` (9 s) and ``bench`` (25 s).
+At the release commit ``e12a3b7``, ``.ci/run`` in another clean clone passed in 13 minutes 54 seconds (834 s), beside
+the end of the release run.
