@@ -7,7 +7,21 @@ PYTHON ?= python3
 # GRADE=1g builds and signs off the 1 GHz grade from the same RTL and floorplan, in build folders of its own
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-NAME := malaita_eq$(GRADE_SUFFIX)
+
+# DERIVATIVE
+# DERIVATIVE=compact builds and signs off the 900 MHz block with ECO 1's function, laid out anew in the 150 x 150 um
+# slot (flow/compact.mk), in build folders of its own. It takes no GRADE, since any GRADE sets the 1 GHz period.
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(DERIVATIVE),compact)
+$(error DERIVATIVE=$(DERIVATIVE): the only derivative is compact)
+endif
+ifneq ($(GRADE),)
+$(error DERIVATIVE=compact is the 900 MHz block and takes no GRADE)
+endif
+endif
+LEVEL_SUFFIX := $(GRADE_SUFFIX)$(if $(DERIVATIVE),_$(DERIVATIVE))
+NAME := malaita_eq$(LEVEL_SUFFIX)
 CONFIG := signoff/$(NAME).toml
 DESIGN := design$(GRADE_SUFFIX).json
 BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN)'))['clocks'][0]['period_ns'])")
@@ -88,6 +102,7 @@ ci: model-test signoff-ci grade-ci flow-ci early eco-ci
 -include flow/eco1_views.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+-include flow/compact.mk
 -include formal/formal.mk
 
 # After the flow's make files, which set FLOW_BUILD: a prerequisite is expanded where its rule is read

@@ -7,7 +7,8 @@ ECO1_SOURCE_PATCH := eco/eco1.patch
 ECO1_LOCK := flock $(ECO1_DIR)/root.lock
 ECO1_LEVEL := $(NAME)_eco1
 ECO1_CONFIG := signoff/$(ECO1_LEVEL).toml
-ECO1_SYNTH := $(ECO1_ROOT)/$(FLOW_BUILD)/synth/$(FLOW_TOP).v
+# The derivative's netlist is the 900 MHz one, so the copy's build folder is named by the grade alone
+ECO1_SYNTH := $(ECO1_ROOT)/build/flow$(GRADE_SUFFIX)/synth/$(FLOW_TOP).v
 
 ECO1_LAYOUT_PATCH := eco/eco1$(GRADE_SUFFIX).eco
 ECO1_LAYOUT_DIR := $(FLOW_BUILD)/metal_eco/eco1
@@ -42,7 +43,7 @@ eco-root: $(ECO1_ROOT)/inputs.sha256
 # ECO SYNTHESIS
 # The copy's own make runs the unchanged synthesis script on the patched RTL
 $(ECO1_SYNTH): $(ECO1_ROOT)/inputs.sha256 flow-force
-	@$(MAKE) -C $(ECO1_ROOT) --no-print-directory synth GRADE=$(GRADE)
+	@$(MAKE) -C $(ECO1_ROOT) --no-print-directory synth GRADE=$(GRADE) DERIVATIVE=
 
 eco-synth: $(ECO1_SYNTH)
 
@@ -105,4 +106,6 @@ repeat-eco1:
 	  if [ "$$first" != "$$second" ]; then echo "repeat-eco1: FAIL, the second run differs ($$first against $$second)"; exit 1; fi; \
 	  echo "repeat-eco1: same output, sha256 $$first"
 
+ifeq ($(DERIVATIVE),)
 repeat-check: repeat-eco1
+endif

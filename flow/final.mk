@@ -162,11 +162,12 @@ scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl
 
 # REPEATABILITY
 # Each stage runs again from the input database of the build, at the same thread count, and its DEF must equal the
-# build's. make -j2 runs two stages side by side.
-FLOW_REPEAT_STAGES := synth:-:synth.tcl floorplan:synth:floorplan.tcl macros:floorplan:macro_place.tcl \
+# build's. make -j2 runs two stages side by side. A derivative that takes its netlist from elsewhere repeats that
+# netlist's synthesis where it is made.
+FLOW_REPEAT_STAGES := $(if $(FLOW_NETLIST),,synth:-:synth.tcl) floorplan:synth:floorplan.tcl macros:floorplan:macro_place.tcl \
   taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl spares:scan:spares.tcl \
-  gplace:spares:global_place.tcl \
-  stitch:gplace:scan_stitch.tcl place:stitch:detail_place.tcl cts:place:cts.tcl groute:cts:global_route.tcl \
+  gplace:spares:$(FLOW_GPLACE_SCRIPT) \
+  stitch:gplace:scan_stitch.tcl place:stitch:$(FLOW_PLACE_SCRIPT) cts:place:cts.tcl groute:cts:global_route.tcl \
   route:groute:detail_route.tcl eco:route:eco.tcl vt:eco:vt_swap.tcl final:vt:final.tcl
 FLOW_REPEAT_TARGETS := $(foreach entry,$(FLOW_REPEAT_STAGES),repeat-$(firstword $(subst :, ,$(entry))))
 

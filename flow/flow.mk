@@ -1,11 +1,11 @@
 # FLOW SETTINGS
 FLOW_HOME := flow
-FLOW_BUILD := build/flow$(GRADE_SUFFIX)
+FLOW_BUILD := build/flow$(LEVEL_SUFFIX)
 FLOW_TOP := malaita_eq
 FLOW_THREADS := 8
 FLOW_PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 FLOW_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_SDC := constraints/$(NAME).func.sdc
+FLOW_SDC := constraints/malaita_eq$(GRADE_SUFFIX).func.sdc
 FLOW_SHIFT_SDC := constraints/malaita_eq.shift.sdc
 FLOW_MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_64x256
 
@@ -70,6 +70,19 @@ export FLOW_SCAN_CHAINS FLOW_SCAN_MAX_LENGTH FLOW_SCAN_IN_DELAY_CELL FLOW_SCAN_I
 export FLOW_SPARE_CELLS FLOW_SPARE_TIE FLOW_SPARE_TIE_FANOUT FLOW_SPARE_PITCH FLOW_SPARE_REACH FLOW_PNR_DONT_USE FLOW_PLACE_DENSITY FLOW_CELL_PAD FLOW_PORT_BUFFER
 export FLOW_CLOCK_WIRE_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER
 
+# Stage scripts, inputs and settings that a derivative gives its stages in place of or beside these. The released
+# levels' signatures hold none of them.
+FLOW_NETLIST :=
+FLOW_GPLACE_SCRIPT := global_place.tcl
+FLOW_PLACE_SCRIPT := detail_place.tcl
+FLOW_PLACE_INPUTS :=
+FLOW_PLACE_SETTINGS :=
+
+# A derivative's settings come last (flow/compact_settings.mk)
+ifneq ($(DERIVATIVE),)
+include flow/$(DERIVATIVE)_settings.mk
+endif
+
 # TOOLS
 FLOW_OPENROAD := openroad -no_init -no_splash -exit
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -85,9 +98,10 @@ define flow_signature
 	  && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi"
 endef
 
+# A session that fails removes its target, which a script that writes its stage twice may already have written
 define flow_openroad
 	$(call FLOW_TIMED,$(1)) $(FLOW_OPENROAD) $(FLOW_HOME)/$(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
+	  || { tail -20 $(FLOW_LOGS)/$(1).log; rm -f $@; exit 1; }
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
@@ -98,6 +112,9 @@ FLOW_LIB_SETTINGS := FLOW_THREADS FLOW_PLATFORM_DIR FLOW_VT FLOW_MACROS
 flow-force:
 
 # SYNTHESIS
+# A derivative that names FLOW_NETLIST takes that netlist as it stands. The copy is rewritten only when its content
+# changes, so the floorplan's signature sees content alone.
+ifeq ($(FLOW_NETLIST),)
 $(FLOW_BUILD)/synth/inputs.sha256: $(FLOW_HOME)/synth.tcl $(FLOW_RTL) flow-force
 	$(call flow_signature,FLOW_TOP FLOW_THREADS FLOW_PLATFORM_DIR FLOW_MACROS FLOW_PERIOD_PS FLOW_SYNTH_VT FLOW_DONT_USE FLOW_PORT_DRIVER FLOW_ABC_LOAD_FF FLOW_TIEHI FLOW_TIELO FLOW_MIN_BUFFER)
 
@@ -105,6 +122,11 @@ $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth/inputs.sha256
 	$(call FLOW_TIMED,synth) env FLOW_STAGE_DIR=$(@D) FLOW_LIB_DIR=$(FLOW_PLATFORM_DIR)/lib/NLDM \
 	  yosys -c $(FLOW_HOME)/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 	@cat $(FLOW_LOGS)/synth.time
+else
+$(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_NETLIST)
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@.new && mv $@.new $@ && echo "synth: $@ is $<"; }
+endif
 
 synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
@@ -150,11 +172,11 @@ $(FLOW_BUILD)/spares/inputs.sha256: $(FLOW_HOME)/spares.tcl $(FLOW_COMMON) $(FLO
 $(FLOW_BUILD)/spares/$(FLOW_TOP).odb: $(FLOW_BUILD)/spares/inputs.sha256
 	$(call flow_openroad,spares,spares.tcl)
 
-$(FLOW_BUILD)/gplace/inputs.sha256: $(FLOW_HOME)/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/spares/$(FLOW_TOP).odb flow-force
+$(FLOW_BUILD)/gplace/inputs.sha256: $(FLOW_HOME)/$(FLOW_GPLACE_SCRIPT) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/spares/$(FLOW_TOP).odb flow-force
 	$(call flow_signature,$(FLOW_LIB_SETTINGS) FLOW_PNR_DONT_USE FLOW_CLOCK_WIRE_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER FLOW_PLACE_DENSITY FLOW_CELL_PAD)
 
 $(FLOW_BUILD)/gplace/$(FLOW_TOP).odb: $(FLOW_BUILD)/gplace/inputs.sha256
-	$(call flow_openroad,gplace,global_place.tcl)
+	$(call flow_openroad,gplace,$(FLOW_GPLACE_SCRIPT))
 
 $(FLOW_BUILD)/stitch/inputs.sha256: $(FLOW_HOME)/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/gplace/$(FLOW_TOP).odb flow-force
 	$(call flow_signature,$(FLOW_LIB_SETTINGS) FLOW_SCAN_CHAINS FLOW_SCAN_MAX_LENGTH FLOW_SCAN_IN_DELAY_CELL FLOW_SCAN_IN_DELAY_COUNT)
@@ -162,11 +184,11 @@ $(FLOW_BUILD)/stitch/inputs.sha256: $(FLOW_HOME)/scan_stitch.tcl $(FLOW_COMMON) 
 $(FLOW_BUILD)/stitch/$(FLOW_TOP).odb: $(FLOW_BUILD)/stitch/inputs.sha256
 	$(call flow_openroad,stitch,scan_stitch.tcl)
 
-$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_HOME)/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/stitch/$(FLOW_TOP).odb flow-force
-	$(call flow_signature,$(FLOW_LIB_SETTINGS) FLOW_PNR_DONT_USE FLOW_CLOCK_WIRE_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER FLOW_PORT_BUFFER)
+$(FLOW_BUILD)/place/inputs.sha256: $(FLOW_HOME)/$(FLOW_PLACE_SCRIPT) $(FLOW_PLACE_INPUTS) $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/stitch/$(FLOW_TOP).odb flow-force
+	$(call flow_signature,$(FLOW_LIB_SETTINGS) FLOW_PNR_DONT_USE FLOW_CLOCK_WIRE_LAYER FLOW_MIN_ROUTING_LAYER FLOW_MIN_CLOCK_LAYER FLOW_MAX_ROUTING_LAYER FLOW_PORT_BUFFER $(FLOW_PLACE_SETTINGS))
 
 $(FLOW_BUILD)/place/$(FLOW_TOP).odb: $(FLOW_BUILD)/place/inputs.sha256
-	$(call flow_openroad,place,detail_place.tcl)
+	$(call flow_openroad,place,$(FLOW_PLACE_SCRIPT))
 
 # PLACED TIMING
 $(FLOW_BUILD)/place/timing_func.rpt: FLOW_MODE_FILE := $(FLOW_SDC)
