@@ -21,6 +21,7 @@ $(error DERIVATIVE=compact is the 900 MHz block and takes no GRADE)
 endif
 endif
 LEVEL_SUFFIX := $(GRADE_SUFFIX)$(if $(DERIVATIVE),_$(DERIVATIVE))
+FLOORPLAN_OUTLINE := $(or $(DERIVATIVE),released)
 NAME := malaita_eq$(LEVEL_SUFFIX)
 CONFIG := signoff/$(NAME).toml
 DESIGN := design$(GRADE_SUFFIX).json
@@ -93,7 +94,7 @@ grade-ci:
 	  --base-design design.json --grade-design design_1g.json
 	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
 
-ci: model-test signoff-ci grade-ci flow-ci early eco-ci
+ci: model-test signoff-ci grade-ci flow-ci early eco-ci compact-ci
 
 -include flow/flow.mk
 -include flow/route.mk
@@ -112,27 +113,30 @@ early: $(FLOW_BUILD)/place/malaita_eq.odb
 # LAYOUT PICTURE
 PICTURE_STAGE ?= final
 picture: $(FLOW_BUILD)/$(PICTURE_STAGE)/malaita_eq.odb scripts/layout_boxes.py scripts/layout_picture.py
-	mkdir -p build/picture$(GRADE_SUFFIX)
-	openroad -python -exit scripts/layout_boxes.py $< build/picture$(GRADE_SUFFIX)/boxes.txt > build/picture$(GRADE_SUFFIX)/boxes.log 2>&1
-	klayout -zz -rd boxes=build/picture$(GRADE_SUFFIX)/boxes.txt -rd picture=doc/images/$(NAME)_$(PICTURE_STAGE).png -r scripts/layout_picture.py
+	mkdir -p build/picture$(LEVEL_SUFFIX)
+	openroad -python -exit scripts/layout_boxes.py $< build/picture$(LEVEL_SUFFIX)/boxes.txt > build/picture$(LEVEL_SUFFIX)/boxes.log 2>&1
+	klayout -zz -rd boxes=build/picture$(LEVEL_SUFFIX)/boxes.txt -rd picture=doc/images/$(NAME)_$(PICTURE_STAGE).png -r scripts/layout_picture.py
 
 xprop:
-	scripts/xprop_check.sh build/xprop$(GRADE_SUFFIX)
+	scripts/xprop_check.sh build/xprop$(LEVEL_SUFFIX)
 
 scan-sim: $(FLOW_BUILD)/final/malaita_eq.odb
-	$(PYTHON) scripts/scan_shift.py --odb $< --out build/scan_shift$(GRADE_SUFFIX)
+	$(PYTHON) scripts/scan_shift.py --odb $< --out build/scan_shift$(LEVEL_SUFFIX)
 
 vt-share: $(FLOW_BUILD)/final/malaita_eq.v
 	$(PYTHON) scripts/vt_share.py $<
 
 floorplan-check: $(FLOW_BUILD)/place/malaita_eq.odb
-	openroad -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan/malaita_eq.odb --placed $<
+	openroad -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan/malaita_eq.odb --placed $< \
+	  --outline $(FLOORPLAN_OUTLINE)
 
 # The whole sign-off: every stage to GDS and the views, the command, then the project's own checks
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. The project's checks run whatever the verdict.
 # The ECO of release 1.3 (flow/eco1_checks.mk) runs beside the base sign-off, from the base just built.
+ifeq ($(DERIVATIVE),)
 signoff: final gds views
 	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
+endif
 
 signoff-base:
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \

@@ -60,22 +60,41 @@ if {[llength [$port_net getITerms]] < 2} {
 }
 
 # ROOT
-# The rebuffer rebuilds the tree below a driver that is a cell, never below a port, so a root buffer by the port
-# takes every load first. The limits hold on the design for the rebuffer alone.
+# The rebuffer rebuilds the tree below a driver that is a cell, never below a port, so a root buffer inside the core
+# by the port takes every load first. The command takes its place in metres.
 unset_dont_touch [get_nets [$port_net getName]]
 set port_box [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
 rsz::insert_buffer_after_driver_cmd [get_nets [$port_net getName]] [get_lib_cells */$::env(FLOW_SCAN_ENABLE_BUFFER)] \
-  [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
-  [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] 1 \
-  scan_enable_root scan_enable_root
+  [expr {1e-6 * [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]}] \
+  [expr {1e-6 * [ord::dbu_to_microns [$core yMin]]}] 1 scan_enable_root scan_enable_root
 set root [lindex [get_cells scan_enable_root*] 0]
+set root_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
+
+# TREE
+# The limits hold on the design for this stage alone. Electrical repair gives the first tree, with every other net
+# held, and the rebuffer then rebuilds it below the root for slack within the limits. The rebuffer finds no solution
+# on the unbuffered net itself.
 set_max_transition $max_slew [current_design]
 set_max_fanout $max_fanout [current_design]
+set held {}
+foreach net [$block getNets] {
+  if {$net ne $root_net && ![$net isDoNotTouch] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 estimate_parasitics -placement
+repair_design
+foreach net $held {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -placement
+report_tree "repaired" [scan_enable_tree]
+
 rsz::fully_rebuffer [get_pins -of_objects $root -filter "direction == output"]
 estimate_parasitics -placement
-set tree [scan_enable_tree]
-report_tree "rebuilt" $tree
+report_tree "rebuilt" [scan_enable_tree]
 
 # LEGALIZATION
 detailed_placement

@@ -155,10 +155,11 @@ spare-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/spare_report.py
 	$(if $(GRADE),cmp $(FLOW_BASE_SPARES) $(FLOW_BUILD)/spares/spares.txt && echo "spare-report: the spares equal the 900 MHz grade's")
 
 # SCAN ENABLE REPORT
-# Paths from scan_en and its buffer tree in the shift mode, where scan_en is free. It stops if no path is timed.
+# Paths from scan_en and its buffer tree in the shift mode, where scan_en is free. It stops if no path is timed, and
+# fails above the worst slew and fanout of a level whose placement stage owns the tree.
 scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl $(FLOW_HOME)/corners.tcl $(FLOW_SHIFT_SDC)
-	$(call final_session,scan_enable,$(FLOW_FINAL),scripts/scan_enable_report.tcl,SCAN_ENABLE_DB=$< SCAN_ENABLE_SDC=$(FLOW_SHIFT_SDC))
-	@grep -E '^(parasitics|FIGURE|endpoint|sinks|worst)' $(FLOW_FINAL)/logs/scan_enable.log
+	$(call final_session,scan_enable,$(FLOW_FINAL),scripts/scan_enable_report.tcl,SCAN_ENABLE_DB=$< SCAN_ENABLE_SDC=$(FLOW_SHIFT_SDC) SCAN_ENABLE_MAX_SLEW_PS=$(FLOW_SCAN_ENABLE_MAX_SLEW_PS) SCAN_ENABLE_MAX_FANOUT=$(FLOW_SCAN_ENABLE_MAX_FANOUT))
+	@grep -E '^(parasitics|FIGURE|endpoint|sinks|worst|limit)' $(FLOW_FINAL)/logs/scan_enable.log
 
 # REPEATABILITY
 # Each stage runs again from the input database of the build, at the same thread count, and its DEF must equal the

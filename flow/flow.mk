@@ -216,7 +216,7 @@ flow-ci: $(FLOW_CHECKED_DB) $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
 	  [ $$status -eq 0 ] || { tail -5 $(FLOW_LOGS)/check_$$mode.log; exit 1; }; \
 	done
 	openroad -python -exit scripts/check_floorplan.py --floorplan $(FLOW_BUILD)/scan/$(FLOW_TOP).odb \
-	  --placed $(FLOW_CHECKED_DB) $(if $(filter gplace stitch,$(FLOW_CHECK_STAGE)),--unlegalized) \
+	  --placed $(FLOW_CHECKED_DB) $(if $(filter gplace stitch,$(FLOW_CHECK_STAGE)),--unlegalized) --outline $(FLOORPLAN_OUTLINE) \
 	  > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
 	  || { grep -E '^FAIL|Error|Traceback' $(FLOW_LOGS)/check_floorplan.log; exit 1; }
 	@grep -E '^(utilization|die|check_floorplan)' $(FLOW_LOGS)/check_floorplan.log

@@ -4,12 +4,16 @@ import sys
 
 import odb
 
-UTILIZATION_PCT = 54.0
+# OUTLINES
+# The released levels keep the outline fixed at RTL freeze. The derivative's slot and its utilization at the
+# floorplan, counted on ECO 1's scan netlist, come from its floorplan note (doc/compact_floorplan.rst).
+OUTLINES = {
+    "released": {"utilization": 54.0, "width": 182.304, "height": 140.234, "area_max": 25566.0, "aspect": 1.3,
+                 "source": "the outline fixed at RTL freeze"},
+    "compact": {"utilization": 61.35, "width": 150.0, "height": 150.0, "area_max": 22500.0, "aspect": 1.0,
+                "source": "the derivative's slot"},
+}
 UTILIZATION_TOLERANCE_PCT = 1.0
-DIE_WIDTH_UM = 182.304
-DIE_HEIGHT_UM = 140.234
-DIE_AREA_MAX_UM2 = 25566.0
-ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
 CHAIN_COUNT = 16
 CHAIN_MAX_LENGTH = 450
@@ -22,6 +26,7 @@ MACRO_COUNT = {"fakeram7_64x256": 1, "fakeregfile_128x64": 1, "fakeram_256x64": 
 PASS_THROUGH = ("BUF", "INV", "HB", "CKINV")
 
 failures = []
+outline = OUTLINES["released"]
 
 
 def fail(message):
@@ -63,9 +68,9 @@ def check_settings():
         settings[name] = os.environ[name]
     if len(settings) < 8:
         return
-    for name, value in (("FLOW_DIE_WIDTH", DIE_WIDTH_UM), ("FLOW_DIE_HEIGHT", DIE_HEIGHT_UM)):
+    for name, value in (("FLOW_DIE_WIDTH", outline["width"]), ("FLOW_DIE_HEIGHT", outline["height"])):
         if abs(float(settings[name]) - value) > 1e-9:
-            fail(f"{name} is {settings[name]}, the outline fixed at RTL freeze is {value}")
+            fail(f"{name} is {settings[name]}, {outline['source']} is {value}")
     if int(settings["FLOW_SCAN_CHAINS"]) != CHAIN_COUNT:
         fail(f"FLOW_SCAN_CHAINS is {settings['FLOW_SCAN_CHAINS']}, the plan sets {CHAIN_COUNT}")
     if int(settings["FLOW_SCAN_MAX_LENGTH"]) > CHAIN_MAX_LENGTH:
@@ -88,22 +93,22 @@ def check_utilization(block):
                 for inst in block.getInsts() if not is_tap(inst.getMaster()))
     utilization = 100.0 * cells / box_area(core)
     print(f"utilization at the floorplan: {utilization:.2f}% of the core")
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} of {UTILIZATION_PCT}%")
+    if abs(utilization - outline["utilization"]) > UTILIZATION_TOLERANCE_PCT:
+        fail(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} of {outline['utilization']}%")
 
 
 def check_outline(block):
     die = block.getDieArea()
     aspect = (die.xMax() - die.xMin()) / (die.yMax() - die.yMin())
     print(f"die {microns(block, die.xMax() - die.xMin()):.3f} x {microns(block, die.yMax() - die.yMin()):.3f} um, aspect {aspect:.3f}")
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        fail(f"die aspect {aspect:.3f} is not {ASPECT}")
+    if abs(aspect - outline["aspect"]) > ASPECT_TOLERANCE:
+        fail(f"die aspect {aspect:.3f} is not {outline['aspect']}")
     width = microns(block, die.xMax() - die.xMin())
     height = microns(block, die.yMax() - die.yMin())
-    if abs(width - DIE_WIDTH_UM) > 0.001 or abs(height - DIE_HEIGHT_UM) > 0.001:
-        fail(f"die {width:.3f} x {height:.3f} um is not the outline fixed at RTL freeze, {DIE_WIDTH_UM} x {DIE_HEIGHT_UM} um")
-    if width * height > DIE_AREA_MAX_UM2:
-        fail(f"die area {width * height:.1f} um2 is above {DIE_AREA_MAX_UM2}")
+    if abs(width - outline["width"]) > 0.001 or abs(height - outline["height"]) > 0.001:
+        fail(f"die {width:.3f} x {height:.3f} um is not {outline['source']}, {outline['width']} x {outline['height']} um")
+    if width * height > outline["area_max"]:
+        fail(f"die area {width * height:.1f} um2 is above {outline['area_max']}")
 
 
 # MACROS
@@ -332,28 +337,39 @@ def check_chains(block):
 def main():
     parser = argparse.ArgumentParser(description="Holds the floorplan and the scan chains to the plan.")
     parser.add_argument("--floorplan", required=True, help="database after the scan swap, before placement")
-    parser.add_argument("--placed", required=True, help="database after scan stitching or later")
+    parser.add_argument("--placed", help="database after scan stitching or later; without it the floorplan database "
+                        "is checked alone, with no placed cell and no chain")
     parser.add_argument("--unlegalized", action="store_true",
                         help="the placed database is only globally placed, so cells are not held out of the halos")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="released")
     arguments = parser.parse_args()
+    global outline
+    outline = OUTLINES[arguments.outline]
 
     check_settings()
     _, floorplan = load(arguments.floorplan)
     check_utilization(floorplan)
-    _, placed = load(arguments.placed)
+    if arguments.placed:
+        _, placed = load(arguments.placed)
+    else:
+        placed = floorplan
     check_outline(placed)
     check_macros(placed)
-    check_keepouts(placed, not arguments.unlegalized)
+    check_keepouts(placed, arguments.placed and not arguments.unlegalized)
     check_pins(placed)
     check_layers(placed)
-    check_chains(placed)
+    if arguments.placed:
+        check_chains(placed)
+    else:
+        print("scan chains not checked: the floorplan database has no stitched chain")
 
     for message in failures:
         print(f"FAIL {message}")
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
         sys.exit(1)
-    print("check_floorplan: floorplan and scan chains match the plan")
+    print(f"check_floorplan: {'floorplan and scan chains match' if arguments.placed else 'floorplan matches'} the plan "
+          f"({arguments.outline} outline)")
 
 
 main()

@@ -71,3 +71,20 @@ puts [format "FIGURE scan_en_worst_slew_ps %.1f" [lindex $worst_slew 0]]
 puts "worst slew at [lindex $worst_slew 1]"
 puts "FIGURE scan_en_worst_fanout [lindex $worst_fanout 0]"
 puts "worst fanout on [lindex $worst_fanout 1]"
+
+# LIMITS
+set failed 0
+foreach {figure value name} [list worst_slew_ps [format %.1f [lindex $worst_slew 0]] SCAN_ENABLE_MAX_SLEW_PS \
+    worst_fanout [lindex $worst_fanout 0] SCAN_ENABLE_MAX_FANOUT] {
+  if {![info exists ::env($name)] || $::env($name) eq ""} continue
+  set limit $::env($name)
+  if {$value > $limit} {
+    puts "limit scan_en_$figure $value is above $limit, FAIL"
+    set failed 1
+  } else {
+    puts "limit scan_en_$figure $value is within $limit"
+  }
+}
+if {$failed} {
+  error "scan_enable_report: the tree exceeds its limits"
+}
