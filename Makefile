@@ -42,7 +42,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 SIM_MODELS := tb/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: help ci grade-ci model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
+.PHONY: help ci grade-ci flow-settings model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
 
 help:
 	@echo "ci          what CI runs: checks, bench, mutants, flow to placement, early sign-off"
@@ -92,6 +92,10 @@ grade-ci:
 	$(PYTHON) scripts/check_grades.py --base-sdc constraints/malaita_eq.func.sdc --grade-sdc constraints/malaita_eq_1g.func.sdc \
 	  --base-design design.json --grade-design design_1g.json
 	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
+
+# Every flow setting as make gives it to the stages, one name=value a line (scripts/check_compact.py)
+flow-settings:
+	@:$(foreach name,$(sort $(filter FLOW_%,$(.VARIABLES))),$(info $(name)=$($(name))))
 
 ci: model-test signoff-ci grade-ci flow-ci early eco-ci
 
