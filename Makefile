@@ -61,6 +61,7 @@ help:
 	@echo "eco-spare-report   spares used by the ECO's patch and spares left free"
 	@echo "eco-signoff the sign-off run of ECO 1 in that copy, on the ECO's layout"
 	@echo "eco-endpoints   setup and hold of the endpoints behind the patch's nets, before and after"
+	@echo "compact-check   the derivative's flow settings, sign-off configuration and limits against the 900 MHz grade's"
 
 # MODEL AND BENCH
 model-test:
@@ -106,6 +107,7 @@ ci: model-test signoff-ci grade-ci flow-ci early eco-ci
 -include flow/eco1_views.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+-include flow/compact_check.mk
 -include flow/compact.mk
 -include formal/formal.mk
 
