@@ -43,7 +43,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 SIM_MODELS := tb/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=')[1].split()[0] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: help ci grade-ci model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
+.PHONY: help ci grade-ci flow-settings model-test cases bench lint signoff-ci early picture xprop scan-sim vt-share floorplan-check signoff
 
 help:
 	@echo "ci          what CI runs: checks, bench, mutants, flow to placement, early sign-off"
@@ -62,6 +62,7 @@ help:
 	@echo "eco-spare-report   spares used by the ECO's patch and spares left free"
 	@echo "eco-signoff the sign-off run of ECO 1 in that copy, on the ECO's layout"
 	@echo "eco-endpoints   setup and hold of the endpoints behind the patch's nets, before and after"
+	@echo "compact-check   the derivative's flow settings, sign-off configuration and limits against the 900 MHz grade's"
 
 # MODEL AND BENCH
 model-test:
@@ -94,7 +95,11 @@ grade-ci:
 	  --base-design design.json --grade-design design_1g.json
 	$(SIGNOFF) run signoff/malaita_eq_1g.toml -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_1g
 
-ci: model-test signoff-ci grade-ci flow-ci early eco-ci compact-ci
+# Every flow setting as make gives it to the stages, one name=value a line (scripts/check_compact.py)
+flow-settings:
+	@:$(foreach name,$(sort $(filter FLOW_%,$(.VARIABLES))),$(info $(name)=$($(name))))
+
+ci: model-test signoff-ci grade-ci flow-ci early eco-ci compact-ci compact-check
 
 -include flow/flow.mk
 -include flow/route.mk
@@ -103,6 +108,7 @@ ci: model-test signoff-ci grade-ci flow-ci early eco-ci compact-ci
 -include flow/eco1_views.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+-include flow/compact_check.mk
 -include flow/compact.mk
 -include formal/formal.mk
 
