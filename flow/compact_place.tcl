@@ -3,8 +3,8 @@
 source $::env(FLOW_HOME)/detail_place.tcl
 
 # SCAN ENABLE TREE
-# The tree is built in the flow view, where scan_en has the shift mode's multicycle, and every net of it is then not
-# to be touched, so that the clock tree, routing, ECO and leakage stages keep its shape
+# The tree is built in the flow view, where scan_en has the shift mode's multicycle, and every net below its root is
+# then not to be touched, so that the clock tree, routing, ECO and leakage stages keep its shape
 source $::env(FLOW_HOME)/scan_enable_view.tcl
 
 set block [ord::get_db_block]
@@ -105,10 +105,12 @@ report_tree "legalized" $tree
 if {[dict get $tree slew] > $max_slew || [dict get $tree fanout] > $max_fanout} {
   error "the scan_en tree exceeds its limits of $max_slew ps and $max_fanout loads"
 }
-foreach net [dict get $tree nets] {
+# The port's net stays free, so that hold repair can delay the whole tree at its root, as it did in the released
+# levels. Sign-off's shift mode times scan_en from the port with no minimum delay.
+foreach net [lrange [dict get $tree nets] 1 end] {
   $net setDoNotTouch 1
 }
-puts "scan_en: [llength [dict get $tree nets]] nets of the tree are not to be touched"
+puts "scan_en: [expr {[llength [dict get $tree nets]] - 1}] nets of the tree below the root are not to be touched"
 
 global_connect
 write_stage place
