@@ -37,8 +37,10 @@ take 8,285.2 um2 and the macros 4,646.0 um2.
      - 61.35%
 
 ECO 1's netlist is 68.4 um2 smaller than release 1.2's, so the derivative starts at 61.35%. The floorplan check holds
-the derivative to that figure within one point. Global placement's target density rises from 0.60 to 0.70 with it,
-which keeps the same headroom over the cell area with its one-site padding as the released levels had.
+the derivative to that figure within one point. Global placement keeps the released setting of 0.60 for its target
+density. The setting lies below the utilization with the one-site padding in both outlines, and the tool then
+raises the target above that utilization, to 0.75 in the slot against 0.64 in the released outline
+(``runs/compact_trials.rst``).
 
 Macro plan
 ----------

@@ -8,9 +8,6 @@ FLOW_NETLIST := build/eco1/root/build/flow/synth/malaita_eq.v
 FLOW_DIE_WIDTH := 150.000
 FLOW_DIE_HEIGHT := 150.000
 
-# The target density rises with the utilization at the floorplan, 61.4% against 54.5%
-FLOW_PLACE_DENSITY := 0.70
-
 # Global placement leaves scan_en alone, and the placement stage builds its tree to these limits
 FLOW_GPLACE_SCRIPT := compact_global_place.tcl
 FLOW_PLACE_SCRIPT := compact_place.tcl

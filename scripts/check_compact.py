@@ -11,7 +11,6 @@ from pathlib import Path
 ALLOWED = {
     "FLOW_DIE_WIDTH": "the outline of the 150 x 150 um slot",
     "FLOW_DIE_HEIGHT": "the outline of the 150 x 150 um slot",
-    "FLOW_PLACE_DENSITY": "what the outline asks of placement, utilization 61.4% against 54.5%",
     "FLOW_NETLIST": "ECO 1's patched source, synthesized in the ECO root",
     "FLOW_GPLACE_SCRIPT": "global placement leaves scan_en alone",
     "FLOW_PLACE_SCRIPT": "the placement stage builds the scan_en tree",
