@@ -133,3 +133,11 @@ within a few ps of the 900 MHz grade, so detailed routing was started from it.
      - +15.4 ps
      - +8.8 ps
      - 0
+
+Detailed route
+--------------
+
+Detailed routing of trial 2 ended with no violation after five iterations (10,518 after the first, 11,230 in the 900
+MHz grade's release 1.3 build) in 2,110 s, against 3,317 s for the grade. On the extracted routes it left setup at
++45.3 ps (SS) and hold at +16.5 ps (SS) and +7.9 ps (FF), against +49.0, +12.9 and +6.5 ps in the grade. The
+derivative therefore needed no second plan, and the later stages ran from this database.
