@@ -10,7 +10,9 @@ RTL change. Its latencies were measured on the RTL of the time and run through
 cycle models of the bank loop and the reversal buffer. The plan of release
 1.3, one metal-only ECO on the layout of release 1.2 in both grades, was
 reviewed in the same way against the released project and added R13-1 to
-R13-5. The last column names the test or run that covers each finding. Bench runs are named by their plusargs
+R13-5. The plan of release 1.4, a derivative of the 900 MHz block with release
+1.3's function laid out anew in a 150 x 150 um slot, was reviewed in the same
+way and added R14-1 to R14-4. The last column names the test or run that covers each finding. Bench runs are named by their plusargs
 (``tb/README.rst``).
 
 .. list-table::
@@ -234,3 +236,46 @@ R13-5. The last column names the test or run that covers each finding. Bench run
        frozen.
      - ``make eco-view-check``; the mask comparison; ``drc`` and ``lvs`` of
        both ECO configurations
+   * - R14-1
+     - high
+     - Placing the derivative in CI for ``--early`` would add about 850 s of
+       synthesis and placement to a run of about 834 s, about 29 minutes in a
+       row, or 22 threads on 15 cores side by side.
+     - CI takes the derivative only to its floorplan database with taps, grid
+       and scan swap, and runs its floorplan check, ``design`` and ``--early``
+       there, beside the 900 MHz grade's placement.
+     - ``make compact-ci``; CI time at the release commit
+       (``runs/release_1_4.rst``)
+   * - R14-2
+     - high
+     - A layout variant built at the repository's root synthesizes release
+       1.2's RTL, so ``rtl``, gate simulation and the view check fail against
+       the patched copy on every LLR of a decided 1. A difference check limited
+       to the outline fails on the plan's own ``scan_en`` stage, and choosing the
+       variant by ``GRADE`` sets the 1 GHz period.
+     - The derivative is synthesized in the patched copy, as the netlist that
+       ECO 1's 900 MHz configuration names, is selected by a setting of its
+       own, and its settings check names each allowed difference.
+     - ``rtl``, ``equiv``, ``bench`` and ``gatesim`` of ``malaita_eq_compact``;
+       ``make compact-check``
+   * - R14-3
+     - medium
+     - A variant switch inside a released stage script changes every released
+       stage's signature in both grades and forces a clean rebuild of both
+       grades and their ECOs beside the derivative's own run.
+     - The derivative's floorplan, macro plan, pin regions, ``scan_en`` stage
+       and clock tree hook are scripts and settings that only its stages read;
+       a rebuild stays the fallback.
+     - stage signatures of the released levels at the release commit
+       (``runs/release_1_4.rst``)
+   * - R14-4
+     - medium
+     - The slot gives about 61.7% utilization at 1:1 against the requirements'
+       54% at 1.3:1, and the floorplan check held the die to 182.304 x 140.234
+       um, so the derivative could not pass a check written for the released
+       levels.
+     - The slot replaces the outline target for this derivative alone, with
+       its die-area goal locked at 22,500 um2, and the floorplan check takes
+       the derivative's own values (``--outline compact``).
+     - ``make derivative-ci`` (floorplan check); ``goals`` of
+       ``malaita_eq_compact``

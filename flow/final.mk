@@ -168,7 +168,7 @@ scan-enable-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/scan_enable_report.tcl
 FLOW_REPEAT_STAGES := $(if $(FLOW_NETLIST),,synth:-:synth.tcl) floorplan:synth:floorplan.tcl macros:floorplan:macro_place.tcl \
   taps:macros:tapcell.tcl pdn:taps:pdn.tcl scan:pdn:scan_swap.tcl spares:scan:spares.tcl \
   gplace:spares:$(FLOW_GPLACE_SCRIPT) \
-  stitch:gplace:scan_stitch.tcl place:stitch:$(FLOW_PLACE_SCRIPT) cts:place:cts.tcl groute:cts:global_route.tcl \
+  stitch:gplace:scan_stitch.tcl place:stitch:$(FLOW_PLACE_SCRIPT) cts:place:$(FLOW_CTS_SCRIPT) groute:cts:global_route.tcl \
   route:groute:detail_route.tcl eco:route:eco.tcl vt:eco:vt_swap.tcl final:vt:final.tcl
 FLOW_REPEAT_TARGETS := $(foreach entry,$(FLOW_REPEAT_STAGES),repeat-$(firstword $(subst :, ,$(entry))))
 

@@ -77,6 +77,9 @@ FLOW_GPLACE_SCRIPT := global_place.tcl
 FLOW_PLACE_SCRIPT := detail_place.tcl
 FLOW_PLACE_INPUTS :=
 FLOW_PLACE_SETTINGS :=
+FLOW_CTS_SCRIPT := cts.tcl
+FLOW_CTS_INPUTS :=
+FLOW_CTS_SETTINGS :=
 
 # A derivative's settings come last (flow/compact_settings.mk)
 ifneq ($(DERIVATIVE),)

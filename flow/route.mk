@@ -19,11 +19,11 @@ FLOW_REPAIR_SETTINGS := $(FLOW_LIB_SETTINGS) FLOW_REPAIR_VT FLOW_SLVT_MAX_PCT FL
 .PHONY: cts groute route eco vt
 
 # CLOCK TREE
-$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_HOME)/cts.tcl $(FLOW_COMMON) $(FLOW_HOME)/scan_enable_view.tcl $(FLOW_HOME)/both_corners.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow-force
-	$(call flow_signature,$(FLOW_REPAIR_SETTINGS) FLOW_CTS_BUFFER)
+$(FLOW_BUILD)/cts/inputs.sha256: $(FLOW_HOME)/$(FLOW_CTS_SCRIPT) $(FLOW_CTS_INPUTS) $(FLOW_COMMON) $(FLOW_HOME)/scan_enable_view.tcl $(FLOW_HOME)/both_corners.tcl $(FLOW_SDC) $(FLOW_BUILD)/place/$(FLOW_TOP).odb flow-force
+	$(call flow_signature,$(FLOW_REPAIR_SETTINGS) FLOW_CTS_BUFFER $(FLOW_CTS_SETTINGS))
 
 $(FLOW_BUILD)/cts/$(FLOW_TOP).odb: $(FLOW_BUILD)/cts/inputs.sha256
-	$(call flow_openroad,cts,cts.tcl)
+	$(call flow_openroad,cts,$(FLOW_CTS_SCRIPT))
 
 cts: $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
 	@grep -E '^(ss|ff|cells|overflow|violations) ' $(FLOW_BUILD)/cts/timing.rpt

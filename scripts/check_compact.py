@@ -17,6 +17,10 @@ ALLOWED = {
     "FLOW_PLACE_INPUTS": "the scripts of the scan_en stage",
     "FLOW_PLACE_SETTINGS": "the scan_en limits in the placement signature",
     "FLOW_SCAN_ENABLE_*": "a limit of the scan_en tree",
+    "FLOW_CTS_SCRIPT": "the outline's survivor-bank branches span the macros, so leaf buffers move to their loads",
+    "FLOW_CTS_INPUTS": "the released clock tree stage, which the derivative's script runs",
+    "FLOW_CTS_SETTINGS": "the leaf-buffer reach in the clock tree signature",
+    "FLOW_CTS_LEAF_REACH": "how far a leaf buffer may lie from its loads' centre",
 }
 VARS_ALLOWED = {"flow": "the build that holds the netlist", "final": "the derivative's layout",
                 "start": "where the run starts"}
@@ -41,7 +45,7 @@ def flow_settings(arguments):
 
 def repeat_lists(base, derivative):
     # The repeat check follows the netlist and the placement scripts, so its lists are derived from the grade's
-    scripts = {base[name]: derivative[name] for name in ("FLOW_GPLACE_SCRIPT", "FLOW_PLACE_SCRIPT")}
+    scripts = {base[name]: derivative[name] for name in ("FLOW_GPLACE_SCRIPT", "FLOW_PLACE_SCRIPT", "FLOW_CTS_SCRIPT")}
     stages = []
     for stage, previous, script in (entry.split(":") for entry in base["FLOW_REPEAT_STAGES"].split()):
         if not (stage == "synth" and derivative["FLOW_NETLIST"]):
@@ -73,7 +77,7 @@ def compare_settings(base, derivative, allowed, failures):
         elif reason:
             allowed.append(f"{name} {shown(right)} against {shown(left)}: {reason}")
         elif name in derived and right and right.split() == derived[name]:
-            allowed.append(f"{name}: follows FLOW_NETLIST, FLOW_GPLACE_SCRIPT and FLOW_PLACE_SCRIPT")
+            allowed.append(f"{name}: follows FLOW_NETLIST and the stage scripts")
         else:
             failures.append(f"{name} is {shown(right)} against {shown(left)}")
 
