@@ -41,7 +41,7 @@ ECO_RELEASED_LEF := $(FLOW_BUILD)/views/$(FLOW_TOP).lef
 
 eco-view-check:
 	$(eco_layout_database)
-	@+env VIEWS_CONSTANT_OUTPUTS='$(ECO_CONSTANT_OUTPUTS)' $(ECO_LAYOUT_MAKE) FLOW_BASE_LEF=$(ECO_LAYOUT_BASE_LEF) view-check
+	@+env VIEWS_CONSTANT_OUTPUTS='$(ECO_CONSTANT_OUTPUTS)' $(ECO_LAYOUT_MAKE) FLOW_BASE_LEF=$(ECO_LAYOUT_BASE_LEF) FLOW_BASE_VIEWS=eco-views view-check
 	@test -f $(ECO_RELEASED_LEF) || { echo "eco-view-check: $(ECO_RELEASED_LEF) is missing and make views must run first"; exit 1; }
 	cmp $(ECO_RELEASED_LEF) $(ECO_LAYOUT_DIR)/views/$(FLOW_TOP).lef && echo "eco-view-check: the abstract equals the released one"
 

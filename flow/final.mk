@@ -105,10 +105,11 @@ $(FLOW_VIEW_CHECK)/flat_shift_%.txt: scripts/compare_views_timing.tcl $(FLOW_HOM
 
 # A second grade must drop into the same place on the chip, so its abstract must equal the 900 MHz grade's
 FLOW_BASE_LEF := build/flow/views/$(FLOW_TOP).lef
+FLOW_BASE_VIEWS := views
 
 view-check: $(FLOW_VIEW_FILES) scripts/check_views.py scripts/check_views_top.tcl $(FLOW_VIEW_FLAT)
 	python3 scripts/check_views.py --views $(FLOW_VIEWS) --top $(FLOW_TOP) --library $(NAME)
-	$(if $(GRADE),test -f $(FLOW_BASE_LEF) || { echo "view-check: $(FLOW_BASE_LEF) is missing and make views must run first"; exit 1; })
+	$(if $(GRADE),test -f $(FLOW_BASE_LEF) || { echo "view-check: $(FLOW_BASE_LEF) is missing and the 900 MHz grade's make $(FLOW_BASE_VIEWS) must run first"; exit 1; })
 	$(if $(GRADE),cmp $(FLOW_BASE_LEF) $(FLOW_VIEWS)/$(FLOW_TOP).lef && echo "view-check: the abstract equals the 900 MHz grade's")
 	env VIEWS_DIR=$(FLOW_VIEWS) VIEWS_MODE=func $(FLOW_OPENROAD) scripts/check_views_top.tcl > $(FLOW_VIEWS)/logs/check_views_top.log 2>&1 \
 	  || { tail -5 $(FLOW_VIEWS)/logs/check_views_top.log; exit 1; }

@@ -106,6 +106,8 @@ def main():
             used[name] = inst
             for message in used_spare_inputs(inst):
                 fail(message)
+            if re.match(r"(S?DFF|ASYNC_DFF|DHL|DLL)", inst.getMaster().getName()):
+                flag_spare_flop(inst)
     extra = [inst.getName() for inst in block.getInsts()
              if inst.getName().startswith("spare_c") and inst.getName() not in planned]
     if extra:
@@ -148,8 +150,11 @@ def main():
           f"{100.0 * (cell_area - totals[1] + macro_area) / core_area:.2f}% without")
 
     # REACH
+    # Over the free spares only, since a used one serves no further fix
     clusters = {}
     for inst in spares:
+        if inst.getName() in used:
+            continue
         box = inst.getBBox()
         clusters.setdefault(inst.getName().split("_")[1], []).append(
             ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
@@ -162,7 +167,7 @@ def main():
         for chunk in numpy.array_split(centres, max(1, len(centres) // 2000))])
     index = int(numpy.argmax(nearest))
     worst = (float(nearest[index]), cells[index].getName(), *centres[index])
-    print(f"clusters {len(clusters)}; largest distance from a standard cell to a spare {worst[0]:.2f} um "
+    print(f"clusters {len(clusters)}; largest distance from a standard cell to a free spare {worst[0]:.2f} um "
           f"({worst[1]} at {worst[2]:.2f}, {worst[3]:.2f})")
     if worst[0] > args.reach:
         fail(f"{worst[1]} is {worst[0]:.2f} um from the nearest spare, beyond {args.reach} um")
@@ -242,6 +247,16 @@ def used_spare_inputs(inst):
 
 def signal_pins(inst):
     return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+# A used spare flop joins no scan chain, and its clock pin loads whatever net it is given, so each is flagged for the
+# scan and clock reports to be read
+def flag_spare_flop(inst):
+    for iterm in signal_pins(inst):
+        if iterm.getMTerm().getName() in ("CLK", "CLKN"):
+            net = iterm.getNet()
+            print(f"FLAG used spare flop {inst.getName()} ({inst.getMaster().getName()}) is on no scan chain, and its "
+                  f"clock pin {iterm.getMTerm().getName()} is on {net.getName() if net else 'no net'}")
 
 
 # A tie cell is used when its net reaches a pin other than a spare's, which the patch must name by the tie or the net
