@@ -141,3 +141,46 @@ Detailed routing of trial 2 ended with no violation after five iterations (10,51
 MHz grade's release 1.3 build) in 2,110 s, against 3,317 s for the grade. On the extracted routes it left setup at
 +45.3 ps (SS) and hold at +16.5 ps (SS) and +7.9 ps (FF), against +49.0, +12.9 and +6.5 ps in the grade. The
 derivative therefore needed no second plan, and the later stages ran from this database.
+
+Clock slew
+----------
+
+The first sign-off of the derivative, on the layout above, failed one check: ``clocks`` read 67.749 ps of clock
+slew at TT on ``bank_word[247]$_DFF_P_/CLK`` against the kit's 60 ps, with 10 of 7,001 register clock pins above it.
+All 10 sat on one leaf net of survivor bank 3's capture clock. A study script (TT Liberty, placement estimate, the
+clock tree database) gave the cause:
+
+* The tree builder's H-tree for each bank's capture branch spans the bank's 64 registers, which lie west of the
+  western bank column and below the lower bank row, so its branch points fall on the banks or in the 10 um channel
+  between the columns, which has no row.
+* Legalization then moved those leaf buffers to the nearest row. ``clkbuf_3_3__f_u_survivor.g_bank[3].capture_clk``
+  ended at (124.8, 58.2), below the channel, 49.9 um from the centre of its 11 registers at (96.7, 79.9). The
+  stage's legalization moved some cell by up to 29.1 um.
+* Release 1.3's sign-off read 53.4 ps on the released outline, whose placement was not examined for this.
+
+The derivative's clock tree stage (``flow/compact_cts.tcl``) therefore moves each leaf buffer of the tree whose loads'
+centre lies more than 15 um away to that centre, with the dummy loads on its net, as soon as the tree is built, and
+then runs the released stage unchanged, so the SRAM buffers, the latency balancing, repair and legalization all see
+the moved buffers. Nine of 546 leaf buffers moved, eight of them on the four capture branches, by 15.9 to 46.5 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock tree stage
+     - Worst register clock slew, TT (estimate)
+     - Setup, SS, after repair
+     - Hold buffers
+   * - trial 2, released tree
+     - 55.7 ps
+     - +22.0 ps
+     - 1,826
+   * - trial 3, leaf buffers at their loads
+     - 34.2 ps
+     - +16.3 ps
+     - 1,752
+
+The two clock pins of the eastern bank column's SRAMs stay at 62.6 ps and 55.7 ps by the same estimate. They lie on
+the channel's far side, at least 30 um from any row, so their buffers cannot come closer. Sign-off's ``clocks`` counted 7,001 clock pins, which equals the
+study's 7,067 register clock pins less the 60 spare flops and the six SRAM clock pins that ``all_registers`` returns;
+the SRAM pins' slew is therefore read from the study script and listed in the integration notes.
