@@ -1,7 +1,12 @@
 # DERIVATIVE CHAIN
 # Sign-off of malaita_eq_compact runs in the ECO root, whose bench, gate simulation, coverage and mutants take the
 # patched RTL, on the derivative's layout two folders up
-.PHONY: compact-ci derivative-ci compact-pictures
+.PHONY: compact-ci derivative-ci compact-pictures released-signatures
+
+# The released levels' stage signatures at this commit against release 1.3's, read from make's expanded recipes
+RELEASED_COMMIT ?= e12a3b7
+released-signatures:
+	scripts/check_released_signatures.sh $(RELEASED_COMMIT) HEAD
 
 ifeq ($(DERIVATIVE),)
 compact-ci:

@@ -1,0 +1,55 @@
+#!/bin/bash
+# Compares the stage signatures of the released levels at two commits without building anything: for both grades,
+# every stage from synthesis to the views and GDS and the ECO 1 stage, the signature recipe as make expands it (input
+# files and settings) must be the same text, and every input file outside build/ must have the same content.
+# Usage: scripts/check_released_signatures.sh RELEASED_COMMIT [COMMIT]
+set -euo pipefail
+released=${1:?name the released commit}
+commit=${2:-HEAD}
+repo=$(git rev-parse --show-toplevel)
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+recipes() {
+  local tree=$1 grade
+  for grade in "" 1g; do
+    local build=build/flow${grade:+_$grade}
+    if ! (cd "$tree" && make -n -B GRADE=$grade ECO_PATCH=eco/eco1${grade:+_$grade}.eco $build/final/inputs.sha256 \
+        $build/views/malaita_eq.lef $build/final/malaita_eq.gds $build/metal_eco/eco1/inputs.sha256) > "$work/make.log" 2>&1; then
+      echo "check_released_signatures: FAIL, make cannot expand the stages at $(git -C "$tree" rev-parse --short HEAD)" >&2
+      tail -3 "$work/make.log" >&2
+      return 1
+    fi
+    awk '/sha256sum / { on = 1 } on { print } /inputs\.sha256\.new/ { on = 0 }' "$work/make.log"
+  done
+}
+
+for side in released commit; do
+  git clone -q "$repo" "$work/$side"
+  git -C "$work/$side" checkout -q "${!side}"
+  recipes "$work/$side" > "$work/$side.txt"
+done
+
+stages=$(grep -c 'sha256sum ' "$work/commit.txt" || true)
+if [ "$stages" -lt 34 ]; then
+  echo "check_released_signatures: FAIL, only $stages signature recipes found at $commit"
+  exit 1
+fi
+status=0
+if ! diff "$work/released.txt" "$work/commit.txt" > "$work/recipes.diff"; then
+  echo "check_released_signatures: FAIL, signature recipes differ"
+  head -20 "$work/recipes.diff"
+  status=1
+fi
+files=$(grep -o 'sha256sum [^;]*' "$work/commit.txt" | tr ' ' '\n' | grep -v -E '^(sha256sum|build/.*|)$' | sort -u)
+count=0
+for file in $files; do
+  count=$((count + 1))
+  if ! git -C "$repo" diff --quiet "$released" "$commit" -- "$file"; then
+    echo "check_released_signatures: FAIL, $file differs"
+    status=1
+  fi
+done
+echo "check_released_signatures: $stages signature recipes, $count input files outside build/, $commit against $released"
+[ $status -eq 0 ] && echo "check_released_signatures: PASS"
+exit $status
