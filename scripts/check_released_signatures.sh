@@ -14,10 +14,11 @@ recipes() {
   local tree=$1 grade
   for grade in "" 1g; do
     local build=build/flow${grade:+_$grade}
-    if ! (cd "$tree" && make -n -B GRADE=$grade ECO_PATCH=eco/eco1${grade:+_$grade}.eco $build/final/inputs.sha256 \
+    if ! (cd "$tree" && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(env | sed -n 's/^\(FLOW_[A-Za-z0-9_]*\)=.*/-u \1/p') \
+        make -n -B GRADE=$grade ECO_PATCH=eco/eco1${grade:+_$grade}.eco $build/final/inputs.sha256 \
         $build/views/malaita_eq.lef $build/final/malaita_eq.gds $build/metal_eco/eco1/inputs.sha256) > "$work/make.log" 2>&1; then
       echo "check_released_signatures: FAIL, make cannot expand the stages at $(git -C "$tree" rev-parse --short HEAD)" >&2
-      tail -3 "$work/make.log" >&2
+      grep -v '^make\[' "$work/make.log" | tail -3 >&2
       return 1
     fi
     awk '/sha256sum / { on = 1 } on { print } /inputs\.sha256\.new/ { on = 0 }' "$work/make.log"
