@@ -119,6 +119,13 @@ the lower bank row the logic has the full width of the core for 57.5 um (2.160 t
      - south
      - the whole edge
 
+The 10 um channel between the bank columns holds no row, since the floorplan drops rows narrower than 14 um, so no
+cell can sit there. The SRAM clock pins of the eastern column lie on the channel's far side, at least 30 um from any
+row, and their tree buffers stand west of the western column. The capture registers of each bank lie west of the
+banks and below them, so the clock tree builder's branch points for them fell on the banks or in the channel; the
+derivative's clock tree stage moves such leaf buffers to their registers (``runs/compact_trials.rst``, section Clock
+slew).
+
 The pins keep release 1.2's names, layers (M4 on the west and east edges, M5 on the south edge) and their order
 along each edge.
 

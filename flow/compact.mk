@@ -1,7 +1,7 @@
 # DERIVATIVE CHAIN
 # Sign-off of malaita_eq_compact runs in the ECO root, whose bench, gate simulation, coverage and mutants take the
 # patched RTL, on the derivative's layout two folders up
-.PHONY: compact-ci derivative-ci compact-pictures released-signatures
+.PHONY: compact-ci derivative-ci compact-pictures released-signatures scan-enable-stages
 
 # The released levels' stage signatures at this commit against release 1.3's, read from make's expanded recipes
 RELEASED_COMMIT ?= e12a3b7
@@ -43,6 +43,21 @@ repeat-check: repeat-netlist
 
 repeat-netlist: $(ECO1_ROOT)/inputs.sha256
 	+$(MAKE) -C $(ECO1_ROOT) --no-print-directory DERIVATIVE= repeat-synth
+
+# SCAN ENABLE TREE BY STAGE
+# The scan-enable report on each stage's database from the clock tree on (the placement stage logs its own tree), the
+# routed ones on their own extraction
+COMPACT_TREE_STAGES := cts groute route eco vt
+scan-enable-stages: $(foreach stage,$(COMPACT_TREE_STAGES),$(FLOW_BUILD)/$(stage)/$(FLOW_TOP).odb) scripts/scan_enable_report.tcl
+	@for stage in $(COMPACT_TREE_STAGES); do \
+	  mkdir -p $(FLOW_BUILD)/$$stage/logs; \
+	  env SCAN_ENABLE_DB=$(FLOW_BUILD)/$$stage/$(FLOW_TOP).odb SCAN_ENABLE_SDC=$(FLOW_SHIFT_SDC) \
+	    SCAN_ENABLE_MAX_SLEW_PS=$(FLOW_SCAN_ENABLE_MAX_SLEW_PS) SCAN_ENABLE_MAX_FANOUT=$(FLOW_SCAN_ENABLE_MAX_FANOUT) \
+	    $(FLOW_OPENROAD) scripts/scan_enable_report.tcl > $(FLOW_BUILD)/$$stage/logs/scan_enable.log 2>&1 \
+	    || { echo "scan-enable-stages: $$stage failed"; tail -5 $(FLOW_BUILD)/$$stage/logs/scan_enable.log; exit 1; }; \
+	  echo "$$stage $$(grep -E '^FIGURE scan_en_(repeaters|worst_slew_ps|worst_fanout|hold_slack_ss_ps|hold_slack_ff_ps) ' \
+	    $(FLOW_BUILD)/$$stage/logs/scan_enable.log | awk '{printf "%s %s  ", $$2, $$3}')"; \
+	done
 
 # PICTURES
 compact-pictures:
