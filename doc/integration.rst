@@ -628,6 +628,108 @@ The top must meet the 1 GHz grade's budgets from its own mean clock arrival,
 which sits about 23 ps later than the 900 MHz grade's at SS, because the
 trees of the two layouts differ.
 
+Compact derivative
+------------------
+
+``malaita_eq_compact`` is the 900 MHz block with the function of release 1.3
+(sign-and-magnitude LLRs, unknown commands ignored), laid out anew on every
+layer for a square slot of 150 x 150 um. ``make DERIVATIVE=compact`` builds it
+into ``build/flow_compact`` from ECO 1's netlist of the 900 MHz grade, and
+its views go to ``build/flow_compact/views`` under the same file names as the
+grades', with the library names ``malaita_eq_compact_SS_max`` and so on for a
+cell still named ``malaita_eq``. Ports, pin names, clock, modes, constraints
+and the 16 scan chains are those of the 900 MHz grade, and the pins keep
+release 1.2's order along each edge. The floorplan and its derivation are in
+``doc/compact_floorplan.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``din_valid``, ``din_tag``, ``din_i``, ``din_q``, ``din_ready``
+     - west
+     - M4
+     - y 74.12 to 75.95
+   * - ``dout_valid``, ``dout_llr``, ``dout_ready``
+     - east
+     - M4
+     - y 58.96 to 59.63
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - south
+     - M5
+     - x 74.12, 75.47 and 74.89
+   * - ``scan_in[15:0]``
+     - south
+     - M5
+     - x 0.78 to 2.22
+   * - ``scan_out[15:0]``
+     - south
+     - M5
+     - x 74.22 to 75.85
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - north-south straps 1.6 um wide, one every 20 um, 7 for VDD and 8 for VSS, each VDD strap 3.2 um east of a VSS strap
+
+The macros keep the released plan, placed from the corners of the core: the
+tap contexts at the north-west corner (2.16, 100.08), the sample buffer at the
+south-west corner (2.16, 2.16), and the four survivor banks two by two at the
+north-east corner, from (104.358, 60.72) to (147.798, 146.88), with a 10 um
+channel between the columns. Positions are the macros' lower left corners in
+um. Sixty spare clusters of the released cell list sit on the released 18 um
+grid, 1,020 spare cells and 120 tie cells, and every standard cell lies within
+11.56 um of a spare (``make DERIVATIVE=compact spare-report``, release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz grade, release 1.3
+     - Compact derivative
+   * - Die
+     - 182.304 x 140.234 um
+     - 150.000 x 150.000 um
+   * - Utilization at the floorplan
+     - 54.5%
+     - 61.35%
+   * - Spare clusters, spares and ties
+     - 64, 1,088 and 128
+     - 60, 1,020 and 120
+   * - ``scan_en`` tree
+     - 307 buffers, up to 49 loads, 245.0 ps
+     - 448 buffers, up to 26 loads, 102.2 ps
+   * - Setup at SS, hold at FF and SS
+     - +28.0, +7.2 and +18.5 ps
+     - +28.0, +11.4 and +36.6 ps
+   * - Least port hold in flat timing, FF
+     - 17.5 ps (``din_q[5]``)
+     - 18.8 ps (``dout_ready``)
+   * - Clock skew at the registers, mean insertion at SS
+     - 43.0 ps by sign-off
+     - 38.7 ps by sign-off, 339.0 ps (``make clock-report``)
+   * - Clock slew at TT, registers and SRAM clock pins
+     - within 60 ps at the registers
+     - 40.2 ps at the registers by sign-off; 58.7 ps and 52.3 ps at the clock pins of survivor banks 1 and 3,
+       which sign-off does not count, 34.2 and 30.3 um from their tree buffers across the rowless bank channel
+       (``make DERIVATIVE=compact clock-slew-report``)
+   * - Power on the workload, leakage at TT
+     - 46.3 mW, 0.788 mW
+     - 46.2 mW, 0.785 mW
+   * - Static IR drop
+     - 2.24%
+     - 2.02%
+   * - Standard cells, wire length
+     - 68,392, 318,573 um
+     - 67,520, 297,942 um
+
+The derivative's placement stage builds the ``scan_en`` tree in the flow's
+view with the shift multicycle, to at most 150 ps and 32 loads, and no later
+stage changes it below its root. Global placement, which built the released
+levels' tree, leaves the net alone here (``runs/compact_trials.rst``).
+
 Known limits
 ------------
 

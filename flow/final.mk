@@ -13,7 +13,7 @@ define final_session
 	@cat $(2)/logs/$(1).time
 endef
 
-.PHONY: final gds views view-check clock-report leakage-report scan-enable-report spare-report endpoint-classes
+.PHONY: final gds views view-check clock-report clock-slew-report leakage-report scan-enable-report spare-report endpoint-classes
 
 # FINAL STAGE
 FLOW_FINAL_FILES := $(addprefix $(FLOW_FINAL)/$(FLOW_TOP),.odb .def .v .rpt)
@@ -154,6 +154,12 @@ spare-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/spare_report.py
 	  --lib-dir $(FLOW_PLATFORM_DIR)/lib/NLDM --reach $(FLOW_SPARE_REACH) > $(FLOW_FINAL)/logs/spare_report.log 2>&1; \
 	  status=$$?; grep -v -E '^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039)' $(FLOW_FINAL)/logs/spare_report.log; exit $$status
 	$(if $(GRADE),cmp $(FLOW_BASE_SPARES) $(FLOW_BUILD)/spares/spares.txt && echo "spare-report: the spares equal the 900 MHz grade's")
+
+# CLOCK SLEW REPORT
+# Clock pin slew at TT on the final database and its extraction, the registers' worst and every SRAM clock pin
+clock-slew-report: $(FLOW_FINAL)/$(FLOW_TOP).odb scripts/clock_slew_report.tcl $(FLOW_HOME)/corners.tcl
+	$(call final_session,clock_slew,$(FLOW_FINAL),scripts/clock_slew_report.tcl,CLOCK_SLEW_DB=$< CLOCK_SLEW_SPEF=$(FLOW_FINAL)/$(FLOW_TOP).spef CLOCK_SLEW_SDC=$(FLOW_SDC))
+	@grep -E '^(parasitics|FIGURE|worst)' $(FLOW_FINAL)/logs/clock_slew.log
 
 # SCAN ENABLE REPORT
 # Paths from scan_en and its buffer tree in the shift mode, where scan_en is free. It stops if no path is timed, and

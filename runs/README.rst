@@ -278,6 +278,36 @@ area. A dash means the stage does not give the figure.
      - 0
      - 8,894 (68,366 cells)
      - ``release_1_3.rst``
+   * - compact derivative, trial 2, global route
+     - ``891efcb``
+     - global route
+     - +18.6
+     - 0
+     - +8.8 (FF)
+     - 0
+     - -
+     - -
+     - ``compact_trials.rst``
+   * - compact derivative, trial 2, ``make DERIVATIVE=compact signoff``
+     - ``d3bd64a``
+     - final and views, SIGNOFF FAIL on ``clocks`` (67.7 ps of clock slew at TT)
+     - +28.1
+     - 0
+     - +11.2 (FF)
+     - -
+     - 0
+     - 8,778
+     - ``compact_trials.rst``
+   * - release 1.4, compact derivative, clean clone, ``make DERIVATIVE=compact signoff``
+     - ``ff1e41a``
+     - final and views, SIGNOFF PASS at ``malaita_eq_compact``
+     - +28.0
+     - 0
+     - +11.4 (FF)
+     - -
+     - 0
+     - 8,774 (67,520 cells)
+     - ``release_1_4.rst``
 
 Placed figures use estimated parasitics and an ideal clock. Routed figures use
 the flow's own extraction. The first full layout stopped with two router
@@ -292,4 +322,5 @@ the layout in ``repeatability.rst``. The 1 GHz grade's trial, its failing
 endpoints by class and their fixes are in ``release_1_1.rst``. Release 1.2's trial, the spare plan, the leakage
 stage and its attempts are in ``release_1_2.rst`` and ``leakage_recovery.rst``. The metal-only
 ECO stage and its trials, with the bad resize that frozen fails, are in
-``metal_eco_trial.rst``, and ECO 1 with its trials in ``release_1_3.rst``.
+``metal_eco_trial.rst``, and ECO 1 with its trials in ``release_1_3.rst``. The compact derivative's trials are in
+``compact_trials.rst`` and its release run in ``release_1_4.rst``.

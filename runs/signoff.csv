@@ -53,6 +53,24 @@ malaita_eq_1g_eco1,setup_slack_ns,0.026786
 malaita_eq_1g_eco1,synth_cells,63938
 malaita_eq_1g_eco1,timed_endpoints,37381
 malaita_eq_1g_eco1,wire_length_um,318555
+malaita_eq_compact,bench_beats_after_stop,2
+malaita_eq_compact,bench_cycles,20411
+malaita_eq_compact,bench_peak_beats_per_cycle,0.962
+malaita_eq_compact,bench_peak_llrs_per_cycle,0.914
+malaita_eq_compact,bench_peak_msps,900.1
+malaita_eq_compact,bench_sustained_msps,298.2
+malaita_eq_compact,cell_area_um2,8773.63
+malaita_eq_compact,core_area_um2,21076.7
+malaita_eq_compact,die_area_um2,22500
+malaita_eq_compact,excepted_endpoints,0
+malaita_eq_compact,exceptions,1
+malaita_eq_compact,hold_slack_ns,0.01141
+malaita_eq_compact,period_ns,1.111
+malaita_eq_compact,power_mw,46.2117
+malaita_eq_compact,setup_slack_ns,0.028023
+malaita_eq_compact,synth_cells,63938
+malaita_eq_compact,timed_endpoints,36691
+malaita_eq_compact,wire_length_um,297942
 malaita_eq_eco1,bench_beats_after_stop,2
 malaita_eq_eco1,bench_cycles,20411
 malaita_eq_eco1,bench_peak_beats_per_cycle,0.962

@@ -44,6 +44,27 @@ make rebuilds the base. The ECO's changes to them are the patch
 `malaita_eq_1g_eco1`, and the base levels `malaita_eq` and `malaita_eq_1g`
 stay as released.
 
+## Release 1.4
+
+Release 1.4 adds a compact derivative, `malaita_eq_compact`, for a square
+slot of 150 x 150 um, 12% less area than the released outline. It is the
+900 MHz block with the function of release 1.3, laid out anew on every
+layer: make synthesizes ECO 1's patched RTL in the patched copy of the
+repository and builds it with `make DERIVATIVE=compact` into
+`build/flow_compact`. Ports, pin names and order, clock, modes, constraints,
+scan chains and macros are the 900 MHz grade's. Only the outline and what it
+asks of the stages differ, each held by `make compact-check`: the die, global
+placement that leaves `scan_en` alone, a placement stage that builds the
+`scan_en` tree in the shift mode's timing, and a clock tree stage that moves
+leaf buffers to their registers (`doc/compact_floorplan.rst`,
+`runs/compact_trials.rst`). The released levels stay as released, and make
+rebuilds nothing of theirs (`make released-signatures`).
+
+<img src="doc/images/malaita_eq_compact_place.png" alt="Placed compact derivative, cells coloured by unit" width="400">
+
+The derivative after placement (`make DERIVATIVE=compact compact-pictures`,
+release run at `ff1e41a`), coloured as the picture above.
+
 ## Targets
 
 Version 1.3 is signed off in both grades. The figures come from its release
@@ -122,19 +143,53 @@ Clock skew at the registers is 41.4 ps by sign-off and 67.2 ps at SS by
 in the macros. The trial of the grade, the failing endpoints by class at global
 route and what closed them are in `runs/release_1_1.rst`.
 
+### Compact derivative, `malaita_eq_compact`
+
+Signed off in release 1.4 at commit `ff1e41a` (`runs/release_1_4.rst`):
+`make DERIVATIVE=compact signoff` in a clean clone with an empty `build/`
+rebuilt it to GDS and views and ended SIGNOFF PASS at `malaita_eq_compact`,
+with every own check passing. Rows not given here are as in the 900 MHz table:
+the requirements stand for the derivative, with the slot in place of the
+outline target.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock | 1111 ps at SS (0.63 V, 100 C), 30 ps setup uncertainty, 5% OCV | setup slack +28.0 ps, TNS 0, extracted, both modes | sign-off `slack` |
+| Hold | 8 ps uncertainty, at SS and FF | +11.4 ps (FF), +36.6 ps (SS) | sign-off `slack` |
+| Port hold in flat timing | at least 6 ps at SS and FF on every port path | 18.8 ps (FF, `dout_ready`), 58.0 ps (SS, `rst_n`); `scan_in` 26.5 ps (FF) | `make DERIVATIVE=compact view-check` |
+| Clock slew | at most 60 ps at TT at the registers | 40.2 ps; the clock pins of two survivor banks read 58.7 and 52.3 ps, which sign-off does not judge | sign-off `clocks`, `make DERIVATIVE=compact clock-slew-report` |
+| Scan enable | timed in the shift mode, 4,000 ps input budget at 10 ns; a tree of at most 150 ps and 32 loads | setup +4,632.9 ps (SS), hold +22.8 ps (FF), 7,079 sinks, 448 buffers, worst slew 102.2 ps, up to 26 loads | sign-off `slack`, `make DERIVATIVE=compact scan-enable-report` |
+| Die area | the 150 x 150 um slot, at most 22,500 um2 | 22,500 um2, die 150.000 x 150.000 um | sign-off `placement`, `goals` |
+| Utilization | the slot's, 61.35% within one point at the floorplan | 61.35% at the floorplan, 63.9% after routing, spares included | `scripts/check_floorplan.py --outline compact`, sign-off `placement` |
+| Spare cells | the 900 MHz grade's list, every cell within 15 um of a spare | 1,020 spares and 120 tie cells in 60 clusters, every cell within 11.56 um of a free spare | `make DERIVATIVE=compact spare-report` |
+| SLVT share | at most 32% of cells, on the routed netlist | 0% (LVT 3.5%, RVT 96.5% of 67,520 cells) | `scripts/vt_share.py` |
+| Leakage | 30% below release 1.1's 0.814 mW at TT | 0.785 mW at TT (-3.5%), 0.919 mW at SS; open item | sign-off `power`, `make DERIVATIVE=compact leakage-report` |
+| Signal routing | M1 to M7, grid on M8 and M9 | M2 to M7, nothing on M8 or M9, no router violation | sign-off `routing` |
+| Static IR drop | at most 3% per rail, 3 mW per SRAM | 2.02% (14.2 mV) | sign-off `ir` |
+| Scan | chains of at most 500 flops | 16 chains of 437 or 438, every chain shifts at 100 MHz, spare flops on none | `make DERIVATIVE=compact scan-sim` |
+| DRC | no class of marker beyond a stock block's | none judged (13,252 stock markers) | sign-off `drc` |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | all built into `build/flow_compact/views` (GDS in `build/flow_compact/final`); func and shift models 0.6 to 3.5 ps more pessimistic than flat timing | `make DERIVATIVE=compact view-check` |
+
+Power is 46.2 mW on the workload, 35.7 mW of it in the macros, and clock skew
+at the registers is 38.7 ps by sign-off. The peak and sustained rates and the
+stop bound are the 900 MHz grade's (900.1 and 298.2 Msym/s, 2 LLRs).
+
 ## Status
 
 The block is signed off and released as version 1.3, in both grades, a
 metal-only revision of release 1.2 whose base layers hold spare cells for
-fixes in metal only (`eco/README.rst`). A rebuild from the committed files gives the same layout:
+fixes in metal only (`eco/README.rst`). Release 1.4 adds the compact
+derivative `malaita_eq_compact`, signed off at its own level. A rebuild from the committed files gives the same layout:
 `make repeat-check` runs every stage a second time from its input database and
-requires the same output (`runs/repeatability.rst`), and it covers the ECO
+requires the same output (`runs/repeatability.rst`; with `DERIVATIVE=compact`
+for the derivative), and it covers the ECO
 stage of both grades (`make repeat-eco1`). What stays open:
 
 * Leakage at TT fell by 3.3% (900 MHz) and 2.9% (1 GHz) from release 1.1, not by
   the 30% asked for. The six SRAM views give 773.4 uW of the 0.79 mW, and the
   standard cells now leak 12.1 and 14.9 uW, so no Vt choice can reach 30%. At SS
-  the cut is 20.4% and 17.7%. The row `leakage_recovery` in `tb/pending` and
+  the cut is 20.4% and 17.7%. The compact derivative leaks 0.785 mW at TT
+  (-3.5%). The row `leakage_recovery` in `tb/pending` and
   `runs/leakage_recovery.rst` give the attempts.
 * A train of 1,000-symbol packets leaves at 0.914 LLRs a cycle, since each
   packet adds about 90 cycles that do not overlap the next (specification,
@@ -156,6 +211,11 @@ stage of both grades (`make repeat-eco1`). What stays open:
   above 150 ps against 128 spare buffers). The next release that changes every
   layer should rebuild the tree at detailed placement with a 150 ps limit,
   which gave 93 ps before routing (`runs/scan_enable_tree.rst`).
+* The compact derivative's setup margin is +28.0 ps at SS, as the 900 MHz
+  grade's. The clock pins of survivor banks 1 and 3 lie across the 10 um bank
+  channel, which has no row, 30 to 34 um from their tree buffers, and read
+  58.7 and 52.3 ps of slew at TT; sign-off judges register clock pins only
+  (`runs/compact_trials.rst`, section Clock slew).
 * DRC ran on the 57 windows that sign-off draws, of 285. The kit has no LVS
   deck, and its SRAMs are abstracts with typical views only.
 
@@ -183,6 +243,12 @@ models carry the grade in their library names (`malaita_eq_1g_SS_max`,
 | Parasitics | `views/malaita_eq_SS.spef`, `views/malaita_eq_FF.spef` | `make views` |
 | Constraints | `views/malaita_eq.func.sdc`, `views/malaita_eq.shift.sdc` | `make views` |
 
+With `DERIVATIVE=compact` the same targets build the compact derivative's
+views into `build/flow_compact/views` under the same file names, with the
+library names `malaita_eq_compact_SS_max` and so on, and its GDS into
+`build/flow_compact/final` (`doc/integration.rst`, section Compact
+derivative).
+
 The func models serve mission mode, with `scan_en` held at 0, and the shift
 models serve scan shift with `scan_en` high and stuck-at capture at 100 MHz
 (`doc/integration.rst`, section Timing models). Both are measured in flat
@@ -204,6 +270,7 @@ gives no density rule or fill pattern, and the SRAMs are empty cells in it.
 | 1.1 | `effbeef`, both grades | `runs/release_1_1.rst` |
 | 1.2 | `79bb440`, both grades, spare cells in the base layers | `runs/release_1_2.rst` |
 | 1.3 | `e12a3b7`, both grades, a metal-only revision of 1.2's base layers (ECO 1) | `runs/release_1_3.rst` |
+| 1.4 | `ff1e41a`, the compact derivative `malaita_eq_compact` beside the released levels of 1.3 | `runs/release_1_4.rst` |
 
 No release is tagged in the repository. A release is named by the commit that
 its release run checked out.
@@ -243,6 +310,12 @@ For ECO 1 it makes the patched copy in `build/eco1/root` (`make eco-root`,
 which applies `eco/eco1.patch`, regenerates the cases and runs the model tests
 there) and runs `--only design,bench` of `malaita_eq_eco1` and
 `malaita_eq_1g_eco1` in it (`make eco-ci`). No ECO check in CI needs a layout.
+For the compact derivative it runs `scripts/check_compact.py`, which holds the
+derivative's flow settings, limits and configuration to the 900 MHz grade's
+but for the listed differences (`make compact-check`), and takes the
+derivative to its floorplan database with taps, grid and scan swap, where it
+runs the floorplan check with the slot's outline, `--only design` and
+`signoff run --early` (`make compact-ci`).
 The sign-off checks run on 6 cores beside the flow's 8, each sign-off run in a
 folder of its own. In a clean clone with an empty `HOME` the whole run took 9
 minutes 22 seconds at commit `55ceabe`, with a detailed route beside it, 6
@@ -263,7 +336,7 @@ release run of both grades, and at `5cfaeca`, with ECO 1's checks, 13 minutes
 | `constraints/` | SDC for the `func` mode of each grade and the `shift` mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits, and those of the metal-only ECO |
+| `signoff/` | the sign-off configurations of both grades, their shared part and the locked limits, those of the metal-only ECO and of the compact derivative |
 | `eco/` | metal-only ECO patches, ECO 1's source patch and faults, and how make applies them (`eco/README.rst`) |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, the compact derivative's floorplan |
 | `runs/` | the run table and run records |
