@@ -63,4 +63,5 @@ scan-enable-stages: $(foreach stage,$(COMPACT_TREE_STAGES),$(FLOW_BUILD)/$(stage
 compact-pictures:
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=spares
 	$(MAKE) --no-print-directory picture PICTURE_STAGE=place
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=final
 endif

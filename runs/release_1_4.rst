@@ -38,7 +38,8 @@ the die, the aspect ratio, the utilization within one point of 61.35%, the macro
 .. image:: ../doc/images/malaita_eq_compact_place.png
    :width: 45%
 
-The pictures (``make DERIVATIVE=compact compact-pictures``) show the spare stage's database, with the macros, the
+The pictures (``make DERIVATIVE=compact compact-pictures``, which also draws the final database as
+``doc/images/malaita_eq_compact_final.png``) show the spare stage's database, with the macros, the
 spare clusters in black and no logic yet, and the placement stage's, with the cells coloured by unit as in the
 README's picture. The FIR (red) fills the west half under the tap contexts, the branch metrics (orange) and the ACS
 (dark green) the middle, and the traceback (lilac) the south-east corner by the banks' lower edge and the decoder's

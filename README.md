@@ -60,10 +60,12 @@ leaf buffers to their registers (`doc/compact_floorplan.rst`,
 `runs/compact_trials.rst`). The released levels stay as released, and make
 rebuilds nothing of theirs (`make released-signatures`).
 
-<img src="doc/images/malaita_eq_compact_place.png" alt="Placed compact derivative, cells coloured by unit" width="400">
+<img src="doc/images/malaita_eq_compact_final.png" alt="Routed compact derivative, cells coloured by unit" width="400">
 
-The derivative after placement (`make DERIVATIVE=compact compact-pictures`,
-release run at `ff1e41a`), coloured as the picture above.
+The derivative's routed layout (`make DERIVATIVE=compact compact-pictures`, on
+a final database equal by SHA-256 to that of the release run at `ff1e41a`),
+coloured as the picture above; the pictures after the spare and placement
+stages are beside it in `doc/images`.
 
 ## Targets
 
