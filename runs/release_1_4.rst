@@ -155,9 +155,10 @@ hold buffers at the root. Figures from the placement stage's log and ``make DERI
      - +82.7 ps
      - +22.8 ps
 
-The four buffers that the clock tree stage adds are hold buffers on the port's net, ahead of the root. The final
-database holds the tree at 7,079 sinks, 15 levels below the root as the placement stage built them, with setup
-+4,632.9 ps at SS in the shift mode against the 4,000 ps input budget, within the limits of 150 ps and 32 loads.
+The clock tree stage's hold repair adds four buffers (444 to 448), which can only stand on the port's net, since the
+placement stage holds every tree net below the root; the tree's 15 levels below the root were not counted again
+after placement. The final database reaches 7,079 sinks, with setup +4,632.9 ps at SS in the shift mode against the
+4,000 ps input budget, within the limits of 150 ps and 32 loads.
 
 Release 1.2's tree on the released outline, which releases 1.2 and 1.3 keep, has 307 buffers, up to 49 loads and a
 worst slew of 245.0 ps.
@@ -246,6 +247,13 @@ The 1 GHz grade was also rebuilt from an empty ``build/`` in this session, in th
 stage inputs (``make GRADE=1g final``): its final database has SHA-256 ``8393cf3ecb48e27f3a443bd7208c7bcef6e689a9d558c8d278bfabbc82d8e3a0``,
 release 1.3's. The 900 MHz grade was not rebuilt in this release.
 
+Repeatability
+-------------
+
+Every stage of the derivative, its synthesis in the patched copy included, ran a second time from its input database
+and gave the same output, and the release run's databases equal those of a working build made from an empty
+``build/`` in the same session (``runs/repeatability.rst``, section Release 1.4).
+
 Other changes
 -------------
 
@@ -309,3 +317,11 @@ Run times
 
 The whole make target ran from 15:10 to 17:14 UTC, about 2 hours 4 minutes, with 8 flow threads, beside a build of the
 1 GHz grade at the lowest priority and the repeat runs of the derivative's stages.
+
+CI
+--
+
+``.ci/run`` in a clean clone of ``72081bb`` with an empty ``HOME`` passed in 19 minutes 45 seconds (real time; 56
+minutes of user time), beside repeat runs of the derivative's global placement and placement stages at 8 threads.
+Its compact part passed ``scripts/check_compact.py`` (21 allowed differences, none other) and, on the derivative's
+floorplan database, the floorplan check with the slot's outline (61.35%), ``--only design`` and ``--early``.

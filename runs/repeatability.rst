@@ -164,3 +164,57 @@ beside the release (from the databases of release 1.2) and once in the release r
 ``make repeat-eco1`` and ``make repeat-eco1 GRADE=1g`` then ran the ECO stage a third time in the release clone, from
 the start database that the release run had copied, into ``build/flow*/repeat/metal_eco_eco1``. Both gave the
 release run's DEF (``repeat-eco1: same output, sha256 2d8c3d53...`` and ``ec13ae61...``), in 636 s and 668 s.
+
+Release 1.4
+-----------
+
+``make DERIVATIVE=compact repeat-check`` covers every stage of the compact derivative: the synthesis of ECO 1's RTL
+in the patched copy (``repeat-netlist``, which runs the copy's ``repeat-synth``) and the 15 layout stages, with the
+derivative's own global placement, placement and clock tree scripts. Each stage was run a second time at 8 threads
+from the input database of a working build made in this release from an empty ``build/`` (the clock tree stage
+while global route ran, global route to the final stage beside the release run, the rest after it), and each gave
+that build's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Netlist SHA-256, or digest of the written DEF
+   * - synthesis in the patched copy (``repeat-netlist``)
+     - ``1636f7aa4f565ce7...``
+   * - floorplan
+     - ``19c1165faf24cd93...``
+   * - macros
+     - ``4cd35ef022285a71...``
+   * - taps
+     - ``69c5e6d34da42122...``
+   * - pdn
+     - ``ffb2877af21aea9f...``
+   * - scan
+     - ``5cd18134e97f75f6...``
+   * - spares
+     - ``88b240d0a6ce762f...``
+   * - gplace
+     - ``7d0a04937a2f480d...``
+   * - stitch
+     - ``60ddd025deb51486...``
+   * - place
+     - ``13c5e93ac67adc47...``
+   * - cts
+     - ``8ccaf55be95c7e82...``
+   * - groute
+     - ``f758276568b26228...``
+   * - route
+     - ``2d59b3982354ea6a...``
+   * - eco
+     - ``2d59b3982354ea6a...``
+   * - vt
+     - ``aefc50e268b6a2ea...``
+   * - final
+     - ``aefc50e268b6a2ea...``
+
+The routed ECO and the final stage give the DEF of the stage before them, since the ECO found nothing to mend and the
+final stage changes no cell or wire. The release run's own databases, built in a clean clone, equal the working
+build's by SHA-256 at every stage compared: floorplan, placement, clock tree, global route, detailed route and the
+final database (``d734a802...``). The 1 GHz grade's final database, rebuilt from an empty ``build/``, equals release
+1.3's (``runs/release_1_4.rst``). The 900 MHz grade was not rebuilt in this release.
