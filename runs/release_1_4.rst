@@ -243,7 +243,7 @@ stage and of ECO 1's stage, and compares them as text, then compares every input
 released levels and a clean build gives their release 1.3 databases. The script was seen to fail on release 1.2's
 commit, which has no ECO stage, and on a probe commit that added a comment to ``flow/cts.tcl``.
 
-The 1 GHz grade was also rebuilt from an empty ``build/`` in this session, in the working checkout at the same
+The 1 GHz grade was also rebuilt from an empty ``build/`` for this release, in the working checkout at the same
 stage inputs (``make GRADE=1g final``): its final database has SHA-256 ``8393cf3ecb48e27f3a443bd7208c7bcef6e689a9d558c8d278bfabbc82d8e3a0``,
 release 1.3's. The 900 MHz grade was not rebuilt in this release.
 
@@ -252,7 +252,7 @@ Repeatability
 
 Every stage of the derivative, its synthesis in the patched copy included, ran a second time from its input database
 and gave the same output, and the release run's databases equal those of a working build made from an empty
-``build/`` in the same session (``runs/repeatability.rst``, section Release 1.4).
+``build/`` for this release (``runs/repeatability.rst``, section Release 1.4).
 
 Other changes
 -------------

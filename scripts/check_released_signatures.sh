@@ -1,8 +1,4 @@
 #!/bin/bash
-# Compares the stage signatures of the released levels at two commits without building anything: for both grades,
-# every stage from synthesis to the views and GDS and the ECO 1 stage, the signature recipe as make expands it (input
-# files and settings) must be the same text, and every input file outside build/ must have the same content.
-# Usage: scripts/check_released_signatures.sh RELEASED_COMMIT [COMMIT]
 set -euo pipefail
 released=${1:?name the released commit}
 commit=${2:-HEAD}
