@@ -324,4 +324,5 @@ CI
 ``.ci/run`` in a clean clone of ``72081bb`` with an empty ``HOME`` passed in 19 minutes 45 seconds (real time; 56
 minutes of user time), beside repeat runs of the derivative's global placement and placement stages at 8 threads.
 Its compact part passed ``scripts/check_compact.py`` (21 allowed differences, none other) and, on the derivative's
-floorplan database, the floorplan check with the slot's outline (61.35%), ``--only design`` and ``--early``.
+floorplan database, the floorplan check with the slot's outline (61.35%), ``--only design`` and ``--early``. A second run, in a clean clone of ``9da8900`` on an
+otherwise idle machine, passed in 16 minutes 20 seconds.

@@ -327,7 +327,8 @@ At `79bb440`, with the spare stage, it took 17 minutes 41 seconds beside the
 release run of both grades, and at `5cfaeca`, with ECO 1's checks, 13 minutes
 9 seconds. At `72081bb`, with the compact derivative's checks, it took 19
 minutes 45 seconds, beside repeat runs of the derivative's global placement
-and placement stages at 8 threads. `.ci/run` installs what it needs and calls it.
+and placement stages at 8 threads, and at `9da8900` 16 minutes 20 seconds on
+an otherwise idle machine. `.ci/run` installs what it needs and calls it.
 
 ## Layout of the repository
 
